@@ -28,34 +28,38 @@ gds_cells := $(foreach flavor,$(backend_flavors),$(backend_platform)/gds/asap7sc
 # stage inputs
 backend_inputs_cts := flow/load.tcl flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl scripts/report_clock.tcl $(FLOW_SDC) \
     $(SHIFT_SDC) constraints/rqpg_common.sdc
+backend_inputs_route_global := flow/load.tcl flow/route_global.tcl
 backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
 backend_inputs_eco := flow/load.tcl flow/eco.tcl $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
-backend_before_route := $(STAGE_DIR)/cts.stamp
+backend_before_route_global := $(STAGE_DIR)/cts.stamp
+backend_before_route := $(STAGE_DIR)/route_global.stamp
 backend_before_gds := $(STAGE_DIR)/route.stamp
 backend_before_eco := $(STAGE_DIR)/gds.stamp
 
-.PHONY: cts route gds eco backend-hash
+.PHONY: cts route_global route gds eco backend-hash
 .PRECIOUS: $(STAGE_DIR)/%.stamp
 
 backend-hash:
 
 cts: $(STAGE_DIR)/cts.odb
+route_global: $(STAGE_DIR)/route_global.odb
 route: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 eco: $(STAGE_DIR)/eco.gds
 
-$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route gds eco)): $(STAGE_DIR)/%.stamp: backend-hash
+$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
 	   echo "threads $(THREADS) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/placed.inputs
-$(STAGE_DIR)/route.stamp: $(STAGE_DIR)/cts.stamp
+$(STAGE_DIR)/route_global.stamp: $(STAGE_DIR)/cts.stamp
+$(STAGE_DIR)/route.stamp: $(STAGE_DIR)/route_global.stamp
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/route.stamp
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
 
@@ -89,8 +93,13 @@ $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.stamp $(STAGE_DIR)/placed.odb
 	$(call backend_session,flow/cts_shift.tcl,cts_shift)
 	@test -f $@
 
-$(STAGE_DIR)/final.odb: $(STAGE_DIR)/route.stamp $(STAGE_DIR)/cts.odb
-	@rm -f $@ $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v
+$(STAGE_DIR)/route_global.odb: $(STAGE_DIR)/route_global.stamp $(STAGE_DIR)/cts.odb
+	@rm -f $@
+	$(call backend_session,flow/route_global.tcl,route_global)
+	@test -f $@
+
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/route.stamp $(STAGE_DIR)/route_global.odb
+	@rm -f $@ $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v $(STAGE_DIR)/route_detailed.odb
 	$(call backend_session,flow/route.tcl,route)
 	@test -f $@ && test -f $(STAGE_DIR)/final.def
 

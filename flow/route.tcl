@@ -1,64 +1,18 @@
 source flow/load.tcl
 
 read_libraries
-read_db $stage_dir/cts.odb
+read_db $stage_dir/route_global.odb
 set_stage_defaults
 set block [ord::get_db_block]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# constraints with the built tree
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# constraints with the built tree, on global-route parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
-
-# global route
-# M1 carries only the cell pins and their access. M8 and M9 are left to the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The first detailed route from a flat 0.25 left 35,789 violations after its first pass, most of them on M2 and
-# M3, where the pins are reached, so those layers get more room. M4 is kept nearly whole: the staging macros' pins
-# are M4 bars, and their escapes through the mouth of each pair's channel overflowed at 0.25 on M4 and would not
-# clear in 17 extra iterations at 0.35 on M2 and M3.
-set_global_routing_layer_adjustment M2-M3 0.30
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5-M7 0.25
-pin_access
-if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
-    write_db $stage_dir/route_congested.odb
-    error "global route left overflow, see $report_dir/route_congestion.rpt: $message"
-}
-
-# repair on global-route parasitics
-# Hold is repaired here only when few endpoints miss it: a hold repair on global-route parasitics ran for over an
-# hour on 8,000 endpoints without converging. Whatever is left goes to the ECO stage on extracted parasitics.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-set hold_misses [sta::endpoint_violation_count min]
-puts "hold misses at global route: $hold_misses"
-if {$hold_misses > 0 && $hold_misses <= 1000} {
-    unset_dont_use {HB*xp67_ASAP7_75t_*}
-    repair_timing -hold -hold_margin 5
-    set_dont_use {HB*xp67_ASAP7_75t_*}
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-report_tns -digits 1 > $report_dir/route_global_slack.rpt
-report_tns -min -digits 1 >> $report_dir/route_global_slack.rpt
-report_worst_slack -max -digits 1 >> $report_dir/route_global_slack.rpt
-report_worst_slack -min -digits 1 >> $report_dir/route_global_slack.rpt
-puts [exec cat $report_dir/route_global_slack.rpt]
-write_guides $stage_dir/route.guide
-write_db $stage_dir/route_global.odb
 
 # Detailed routing takes most of the stage, so it starts only when global-route timing is within 5% of the period.
 set setup_floor [expr {-0.05 * [get_property [get_clocks clk_core] period]}]
@@ -71,8 +25,11 @@ if {[worst_slack -max] < $setup_floor} {
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # detailed route
+# The router stops after its sixth pass. In the second routing run, passes 1 to 6 took 3.8 hours on 8 threads and
+# left 98 violations; the passes after that ran on one thread for 88, 43, 28, 25 and 18 minutes and left 14 after
+# the eleventh. What is left goes to the ECO stage, whose detailed route starts from these wires.
 detailed_route -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 6 -verbose 1
 check_antennas -report_file $report_dir/route_antennas.rpt
 write_db $stage_dir/route_detailed.odb
 
