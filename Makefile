@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK_HOME = build/rqpg
 RESULTS = $(WORK_HOME)/results/asap7/rqpg/base
