@@ -1,6 +1,9 @@
 include = "signoff/rqpg.limits.toml"
 design = "design.json"
 
+# the routed block has about 81,000 cells, so every tool gets twice its usual time
+patience = 2
+
 # the routed layout is final, or eco after the ECO stage (signoff run ... -D layout=eco)
 [vars]
 layout = "final"
