@@ -37,11 +37,18 @@ iteration         violations  minutes    memory (GB)
 3                 872         50         38.8 peak
 4                 250         21         38.8 peak
 5                 98          13         38.8 peak
+6                 90          88         33.5
+7                 33          43         33.5
+8                 32          28         33.5
+9                 31          25         33.5
+10                14          18         33.5
 ================  ==========  =========  ===========
 
-After the second pass most violations were M3 spacing (1,542), M2 and M4 end-of-line keep-outs (1,257 and 936) and shorts on M2 to M4 (1,033). The first run, with 12,900 more hold buffers and 0.25 on every layer, had 35,789 after its first pass, so the fewer cells did not lower the first count, and the M4 figures grew with the lower M4 adjustment. The third pass, the first with the router's higher spacing costs, took the count down to 872. After the fifth pass 98 were left: 46 metal spacing (21 on M3), 30 shorts (14 on M2), 18 end-of-line keep-outs, 4 cut spacing. The sixth pass then ran on one thread for over 20 minutes at 50%, one worker box holding the rest.
+After the second pass most violations were M3 spacing (1,542), M2 and M4 end-of-line keep-outs (1,257 and 936) and shorts on M2 to M4 (1,033). The first run, with 12,900 more hold buffers and 0.25 on every layer, had 35,789 after its first pass, so the fewer cells did not lower the first count, and the M4 figures grew with the lower M4 adjustment. The third pass, the first with the router's higher spacing costs, took the count down to 872. After the fifth pass 98 were left: 46 metal spacing (21 on M3), 30 shorts (14 on M2), 18 end-of-line keep-outs, 4 cut spacing. From the sixth pass on, the router works in tiles along the guides, and each pass ran almost on one thread (the sixth took 111 CPU minutes in 88). After the tenth pass 14 were left: 9 metal spacing (6 on M3), 4 shorts and one V4 cut spacing. The run was in its eleventh pass, still at 14, when the machine's session ended, so no routed database was written. The wire length after the tenth pass was 824,490 um with 988,584 vias.
+
+Passes 0 to 5 took 3.8 hours and passes 6 to 10 another 3.4 hours, more than a session can hold with the GDS and sign-off after it. The stage was therefore split in two (commit 40c5cdd): the global route is a stage of its own, and the detailed route stops after the sixth pass, leaving its last violations to the ECO stage, whose detailed route starts from the routed wires.
 
 Not checked
 -----------
 
-This record was written while the router was in its sixth pass, so the routed timing, the DRC count at the end, the GDS and sign-off's layout, timing and deck checks are not in it.
+The run wrote no routed database, so the routed timing, the GDS and sign-off's layout, timing and deck checks are not in this record. The figures of passes 6 to 10 are the router's lines in the stage log, which the next run overwrote.
