@@ -117,3 +117,10 @@ $(STAGE_DIR)/eco.gds: $(STAGE_DIR)/eco.stamp $(STAGE_DIR)/final.gds
 congestion-map:
 	CONGESTION_DB=$(STAGE_DIR)/route_global.odb CONGESTION_PNG=$(STAGE_DIR)/reports/congestion.png \
 	    $(OPENROAD) -no_init -exit scripts/congestion_map.tcl
+
+# layout picture of the routed database, for the run records
+PICTURE_LAYOUT ?= final
+.PHONY: layout-picture
+layout-picture:
+	PICTURE_DB=$(STAGE_DIR)/$(PICTURE_LAYOUT).odb PICTURE_PNG=$(STAGE_DIR)/reports/$(PICTURE_LAYOUT).png \
+	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
