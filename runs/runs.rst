@@ -18,6 +18,9 @@ clock tree, restitched     892c129   clock tree      +3.0    0       +4.2   \-  
 route, adjusted layers     ce4b565   global route    +0.9    0       -93.2  0         \-     \-         \-                 :doc:`route_second`
 route, adjusted layers     ce4b565   detailed route  \-      \-      \-     0         98     \-         \-                 :doc:`route_second`
 route, seven passes        40c5cdd   detailed route  -45.2   -231.1  -58.9  0         132    11,773     45.79% routed      :doc:`route_third`
+place, density 0.45        40c5cdd   placement       +124.0  0       +0.3   0         \-     11,190     44.07%             :doc:`placement_density`
+clock tree, density 0.45   40c5cdd   clock tree      +0.7    0       +4.1   \-        \-     \-         \-                 :doc:`placement_density`
+route, density 0.45        40c5cdd   global route    -4.3    -4.3    +4.1   0         \-     \-         \-                 :doc:`placement_density`
 =========================  ========  ==============  ======  ======  =====  ========  =====  =========  =================  =====================
 
 Placed slack uses ideal clocks with placement parasitics, 5% derates and 33 ps setup uncertainty. The clock-tree row uses placement parasitics and the route row global-route parasitics. The DRC figures of the detailed-route rows are the router's own counts: after the first pass in the first run, after the fifth pass in the second, and at the end of the seventh and last pass in the third. The third run's row gives the routed slack of sign-off (SS setup, FF hold, extracted parasitics), and its area and utilization are sign-off's figures for the routed layout, clock tree and hold buffers included, so they are not on the basis of design review R11.
