@@ -5,9 +5,11 @@ It cuts work queue elements into RoCEv2 packets, gives each packet the next PSN 
 It is one flat block in the ASAP7 kit with clk_core at 900 MHz, about 68,000 cells and 12 macros (NUM_PATHS = 6).
 The specification is in doc/ (reStructuredText), starting at doc/index.rst, and the ports and registers are in doc/interface.rst.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The block is not signed off. The design has been taken through placement, the clock tree and global routing; detailed routing was still converging when these figures were written, so the GDS and the full sign-off run are still to come. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
+The block is not signed off. The full-size design has been placed, given its clock tree, routed, filled and streamed to GDS, and one full `signoff run` has judged that layout in both modes at SS, TT and FF (runs/route_third.rst). It failed six checks, which stand in signoff/pending: 132 router violations and the shorts and DRC markers that go with them, all at one spot where the clock trees of the CSR's gated clocks crowd together, setup -45.2 ps and hold -58.9 ps after extraction, one clock pin's slew, and slew and capacitance on a few data pins. The ECO stage that is to repair them has not run. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
+
+The routed figures below come from the layout that the scripts of commit 40c5cdd build. The scripts have since been changed to place at a density of 0.45 and to repair hold at global route (runs/placement_density.rst), which spreads the logic and clears hold before detailed routing. The layout that they build has been taken only as far as global routing.
 
 ## Targets and results
 
@@ -16,8 +18,9 @@ The block is not signed off. The design has been taken through placement, the cl
 | clk_core setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1.111 ns | +118.3 ps, placed, ideal clocks | runs/placement.rst | fb31d09 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +0.2 ps, placed, ideal clocks | runs/placement.rst | fb31d09 |
 | setup and hold after the clock tree | slack >= 0 | +3.0 ps setup, +4.2 ps hold in func; +857.9 ps and +0.7 ps in shift (placement parasitics) | runs/scan_order.rst | 892c129 |
-| setup and hold after global routing | slack >= 0 | +0.9 ps setup; hold -93.2 ps with 1,643 endpoints (global-route parasitics, left to the ECO stage) | runs/route_second.rst | ce4b565 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 16.4 ps at SS, 16.8 ps at FF (placement parasitics) | runs/scan_order.rst | 892c129 |
+| setup and hold after global routing | slack >= 0 | +0.9 ps setup; hold -93.2 ps with 1,643 endpoints (global-route parasitics, left to the ECO stage) | runs/route_third.rst | 40c5cdd |
+| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | setup -45.2 ps at SS in func (10 endpoints); hold -58.9 ps at FF (2,095 endpoints), -46.5 ps at TT, -43.2 ps at SS; open, ECO stage not run | runs/route_third.rst, runs/signoff.csv | 40c5cdd |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.6 ps at SS, 43.1 ps at TT, 38.8 ps at FF, routed, sign-off's clocks check (16.4 ps at SS with placement parasitics) | runs/route_third.rst | 40c5cdd |
 | path-select loop (design review R9) | within the period | +228.1 ps (cycle 1), +412.4 ps (cycle 2), placed | runs/placement.rst | a17e284 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
@@ -26,19 +29,22 @@ The block is not signed off. The design has been taken through placement, the cl
 | size | about 46,000 cells | 68,057 cells at NUM_PATHS = 6 (open, see runs/synthesis_trial.rst) | synthesis | a17e284 |
 | utilization, base revision | 44% sets the outline | 43.95% in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2) | runs/rtl_freeze.rst | 892c129 |
 | utilization, final revision | at most 48% | about 46.0%, estimated from the base revision with 8% more logic and no new macro | runs/rtl_freeze.rst | 892c129 |
-| SLVT share | at most 32% of cells | 4.4% placed (3,347 of 75,468 cells; 8.6% synthesized with eight paths) | make check-vt-share | fb31d09 |
-| static IR drop | 3% per rail | 0.78% VDD, 0.63% VSS at placement, workload activity, OpenROAD's analysis (sign-off's ir not run yet) | runs/power_grid.rst | f7997df |
-| routing layers | signals M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow; detailed routing not finished (98 router violations after the fifth pass) | runs/route_second.rst | ce4b565 |
+| SLVT share | at most 32% of cells | 4.12% routed (3,347 of 81,334 cells) | runs/route_third.rst | 40c5cdd |
+| static IR drop | 3% per rail | 1.86% VDD, 0.65% VSS, routed, sign-off's ir with the bumps as sources and workload activity | runs/route_third.rst | 40c5cdd |
+| power | reported | 70.57 mW at TT on the workload, of which 40.47 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/route_third.rst | 40c5cdd |
+| routing | no violation, signals M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow; detailed route on M2 to M7 left 132 router violations after seven passes (sign-off counts 84, 21 shorts), all at one spot; open | runs/route_third.rst | 40c5cdd |
+| clock slew | at most 60 ps at each clock pin | 215.1 ps at one pin (u_packet_assembler.asm_data[195]) at TT; open | runs/route_third.rst | 40c5cdd |
+| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the routed netlist, pass | runs/route_third.rst | 40c5cdd |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | make bench | 2124d42 |
-| sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage, mutants and the early checks pass, and size, structure, equiv, rtl, crossings, gatesim, placement, macros and grid passed on the clock-tree database | runs/route_second.rst | ce4b565 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first full run: 22 checks pass, routing, drc, lvs, slack, clocks and electrical fail and are now listed in signoff/pending | runs/route_third.rst, runs/signoff.csv | 40c5cdd |
 
-signoff/pending lists what fails in the sign-off checks that have run (now only the planned cell count of the locked limits). The open rows above are for checks that have not yet run on a routed layout.
+signoff/pending lists every check that failed in the full sign-off run, with its figure, and the planned cell count of the locked limits. With those rows the same run ends SIGNOFF OPEN, which is not a sign-off.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model), the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars, constraints for func and shift, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement with setup and hold met at ideal clocks, the clock tree with setup and hold met in both modes and the scan chains stitched along it (2,393 hold buffers instead of 12,896), global routing with no overflow, RTL freeze and the outline.
+Closed: the interface specification, the protocol models (make model), the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars, constraints for func and shift, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement with setup and hold met at ideal clocks, the clock tree with setup and hold met in both modes and the scan chains stitched along it (2,393 hold buffers instead of 12,896), global routing with no overflow, RTL freeze and the outline, fill and the GDS, and a full sign-off run in both modes at every corner, in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints and bench checks pass on the routed layout. Design review R10 is covered there; R11's base-revision figure is in runs/rtl_freeze.rst, and its final-revision run is still to come.
 
-Open: the cell count against the estimate, detailed routing (runs/route_second.rst), hold after routing (the ECO stage), GDS, the full sign-off run in both modes at every corner with sign-off's power and IR checks, the hand-off views on a routed database (the targets exist), and the final revision (path recycling). The survivor of the control draw (mutant 100, register bridge) is judged unobservable at the ports within the interface specification and is not proved.
+Open: the cell count against the estimate; the 132 router violations, setup and hold after extraction, one clock pin's slew and a few data pins' slew (the ECO stage, and a clock tree that does not pile the CSR's gated-clock trees onto one spot); detailed routing that takes 3.5 hours for seven passes; the hand-off views on a routed database (the targets exist); and the final revision (path recycling). The survivor of the control draw (mutant 100, register bridge) is judged unobservable at the ports within the interface specification and is not proved.
 
 ## Tools
 
@@ -60,10 +66,11 @@ Other targets:
 |---|---|
 | make synth | synthesis through OpenROAD-flow-scripts into build/rqpg |
 | make place | floorplan, pins, power grid, scan replacement, placement and chain stitching, each stage saved as a database |
-| make cts, make route, make gds, make eco | clock tree with the scan chains stitched along it and repair in both modes, routing with fill, GDS with its check, and an ECO round on the routed database |
+| make cts, make route_global, make route, make gds, make eco | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check, and an ECO round on the routed database |
+| make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the hand-off views in build/rqpg/views: GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF and the SDC of each mode |
-| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; pass the thread count the layout was built with (THREADS), since the stage stamps include it (8 for the layout in runs/route_second.rst) |
+| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; pass the thread count the layout was built with (THREADS), since the stage stamps include it (8 for the layout in runs/route_third.rst) |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
