@@ -50,7 +50,7 @@ Sign-off
     PASS  power        4 of 4 items passed, 747 s
           total: 70.57 mW on the run test=workload,seed=2, mode func, corner TT
 
-The port registers of clk_core lie within 50.6 ps of the mean arrival at SS (43.1 ps at TT, 38.8 ps at FF), against 55.6 ps, where the placement parasitics had given 16.4 ps. Sign-off's routing check counts 84 violations in 18 rules (21 shorts), its LVS 13 shorts, and its DRC seven markers in three rules on 100 of the 496 windows, all at the spot above. The M6 to M7 vias of the power grid (cut pitch 0.078 um) raised no V6 marker in those windows. The grid, placement, macros, equiv, rtl, gatesim, crossings, coverage, mutants, bench, sdc, constrained, exceptions and corners checks passed on the routed layout.
+The port registers of clk_core lie within 50.6 ps of the mean arrival at SS (43.1 ps at TT, 38.8 ps at FF), against 55.6 ps, where the placement parasitics had given 16.4 ps. The one clock pin over the slew limit belongs to u_packet_assembler.asm_data[195] at x = 102 um, which hangs on the leaf net clknet_leaf_20_u_packet_assembler.merge_clk whose buffer and other eight sinks stand at x = 200 to 217 um, so its clock wire is about 100 um long. The same flop was the one endpoint that a hold repair on global-route parasitics could not fix. Sign-off's routing check counts 84 violations in 18 rules (21 shorts), its LVS 13 shorts, and its DRC seven markers in three rules on 100 of the 496 windows, all at the spot above. The M6 to M7 vias of the power grid (cut pitch 0.078 um) raised no V6 marker in those windows. The grid, placement, macros, equiv, rtl, gatesim, crossings, coverage, mutants, bench, sdc, constrained, exceptions and corners checks passed on the routed layout.
 
 Macro power (design review R10)
 -------------------------------
