@@ -17,9 +17,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # global placement
-# The cells fill about a third of the free core. At a density of 0.60 they packed into two bands that ran at 70 to
-# 90% of the routing capacity, while the corners stayed empty. At 0.45 they spread over the core for 11% more wire.
-set placement_density 0.45
+set placement_density 0.60
 global_placement -timing_driven -density $placement_density
 source flow/scan_stitch.tcl
 

@@ -31,9 +31,16 @@ A trial hold repair on the global-route database of the third routing run (HB de
 
 The spot where the third run's detailed route stopped is not cured by spreading. Both placements carry 564 clock buffers of the CSR's gated clocks, and the densest 10 um square holds 43 of them at 0.60 and 36 at 0.45. That pile comes from the tree builder, which gives each of the CSR's gated clocks a tree of its own, and is left for a change to the clock-tree stage.
 
-flow/place.tcl now places at 0.45, and flow/route_global.tcl repairs hold at global route with up to 3,000 misses.
+flow/route_global.tcl now repairs hold at global route with up to 3,000 misses. flow/place.tcl stays at 0.60. The spread placement's repair adds buffers for its longer wires, and its cells then fill 44.07% of the core on the basis of design review R11, over the 44% that set the outline. CI's floorplan check failed on it (commit 5c21d48):
+
+::
+
+    FAIL utilization 44.07% (cells 11190 um2, macros 8472 um2) at or under 44%
+    check_floorplan: 1 failed
+
+Taking the spread placement therefore needs the outline computed again from its own placed figure.
 
 Not checked
 -----------
 
-Detailed routing of the spread placement was started with 8 threads after the third run but was not finished, so whether it routes faster or with fewer violations is not known. The trial's databases are not the ones of the sign-off run, and the scripts at the commit of this record build the spread layout, not the one of :doc:`route_third`.
+Detailed routing of the spread placement was started with 8 threads after the third run but was not finished, so whether it routes faster or with fewer violations is not known. The trial's databases are not the ones of the sign-off run, and with the new hold limit the scripts at the commit of this record build a layout that differs from the one of :doc:`route_third` from global routing on.

@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The block is not signed off. The full-size design has been placed, given its clock tree, routed, filled and streamed to GDS, and one full `signoff run` has judged that layout in both modes at SS, TT and FF (runs/route_third.rst). It failed six checks, which stand in signoff/pending: 132 router violations and the shorts and DRC markers that go with them, all at one spot where the clock trees of the CSR's gated clocks crowd together, setup -45.2 ps and hold -58.9 ps after extraction, one clock pin's slew, and slew and capacitance on a few data pins. The ECO stage that is to repair them has not run. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
 
-The routed figures below come from the layout that the scripts of commit 40c5cdd build. The scripts have since been changed to place at a density of 0.45 and to repair hold at global route (runs/placement_density.rst), which spreads the logic and clears hold before detailed routing. The layout that they build has been taken only as far as global routing.
+The routed figures below come from the layout that the scripts of commit 40c5cdd build. The routing stage has since been changed to repair hold at global route with up to 3,000 misses, so the scripts now build a layout that differs from global routing on and has not been routed in detail. A placement at a density of 0.45 spreads the logic and leaves far fewer hold misses, but it places at 44.07% on the basis of design review R11, over the 44% of the outline, so it is not taken (runs/placement_density.rst).
 
 ## Targets and results
 
