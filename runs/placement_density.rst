@@ -31,7 +31,7 @@ A trial hold repair on the global-route database of the third routing run (HB de
 
 The spot where the third run's detailed route stopped is not cured by spreading. Both placements carry 564 clock buffers of the CSR's gated clocks, and the densest 10 um square holds 43 of them at 0.60 and 36 at 0.45. That pile comes from the tree builder, which gives each of the CSR's gated clocks a tree of its own, and is left for a change to the clock-tree stage.
 
-flow/route_global.tcl now repairs hold at global route with up to 3,000 misses. flow/place.tcl stays at 0.60. The spread placement's repair adds buffers for its longer wires, and its cells then fill 44.07% of the core on the basis of design review R11, over the 44% that set the outline. CI's floorplan check failed on it (commit 5c21d48):
+flow/route_global.tcl now repairs hold at global route with up to 3,000 misses. flow/place.tcl stays at 0.60. The spread placement's cells come to 11,190 um2 after repair, 51 um2 more than at 0.60 (where they came from was not broken down), and fill 44.07% of the core on the basis of design review R11, over the 44% that set the outline. CI's floorplan check failed on it (commit 5c21d48):
 
 ::
 
