@@ -43,4 +43,4 @@ Taking the spread placement therefore needs the outline computed again from its 
 Not checked
 -----------
 
-Detailed routing of the spread placement was started with 8 threads after the third run but was not finished, so whether it routes faster or with fewer violations is not known. The trial's databases are not the ones of the sign-off run, and with the new hold limit the scripts at the commit of this record build a layout that differs from the one of :doc:`route_third` from global routing on.
+Detailed routing of the spread placement was started with 8 threads after the third run and was not finished. Its first pass left 36,857 violations in 39 minutes, against 43,487 in 39 minutes in the third run, so whether it ends faster or with fewer violations is not known. The trial's databases are not the ones of the sign-off run, and with the new hold limit the scripts at the commit of this record build a layout that differs from the one of :doc:`route_third` from global routing on.
