@@ -58,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Every cell that is already placed is locked, so that legalization moves only new and resized cells.
+# Every cell that is already placed is locked, so that legalization moves only new and resized cells and the
+# clock-tree cells that are spread out below.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -67,12 +68,149 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set dbu [$block getDbUnitsPerMicron]
+set rerouted [dict create]
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# CSR gated-clock root nets
+# Each CSR clock gate drives its own small tree, and the root nets of about 120 of them meet at the leaf buffers
+# that the builder put side by side near x = 118 um, y = 105 um. In the routed database every router violation
+# lay there, and 95 of the 132 named such a root net. The root rule's double spacing buys little on nets of
+# that length and takes twice the tracks where they meet, so they go back to the default rule, and their leaf
+# buffers and dummy loads get one free site on each side.
+proc node_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+set csr_roots 0
+set csr_tree_cells {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_0_u_csr\..*gated_clk$} [$net getName]]} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr csr_roots
+    }
+    dict set rerouted [$net getName] $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set buffer [$iterm getInst]
+        lappend csr_tree_cells $buffer
+        set leaf [node_output $buffer]
+        if {$leaf eq "NULL"} {
+            continue
+        }
+        foreach sink [$leaf getITerms] {
+            if {[$sink isInputSignal] && [string match clkload* [[$sink getInst] getName]]} {
+                lappend csr_tree_cells [$sink getInst]
+            }
+        }
+    }
+}
+set csr_tree_cells [lsort -unique $csr_tree_cells]
+foreach inst $csr_tree_cells {
+    $inst setPlacementStatus PLACED
+}
+set_placement_padding -instances [lmap inst $csr_tree_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+puts "eco: $csr_roots CSR gated-clock root nets back on the default rule, [llength $csr_tree_cells] of their cells spread"
+
+# far clock sinks
+# A register (not a buffer or dummy load) whose leaf buffer is more than 60 um away takes a slow clock edge: in the routed database,
+# u_packet_assembler.asm_data[195] hung 100 um from its leaf and took 215 ps of slew at TT. Such a pin moves to
+# the nearest leaf of the same clock when that leaf is at most half as far away.
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} [$net getName] -> root]} {
+        # a leaf drives registers and dummy loads only; a net that drives buffers is a level above the leaves
+        set registers 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $master]} {
+                    incr registers
+                } elseif {[regexp {^(BUF|ICG|HB)} $master]} {
+                    incr buffers
+                }
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && $registers > 0 && $buffers == 0} {
+            dict lappend leaves $root [list $net {*}[inst_center $driver]]
+        }
+    }
+}
+set far_limit [expr {60 * $dbu}]
+set moved_sinks 0
+dict for {root nets} $leaves {
+    foreach entry $nets {
+        lassign $entry net dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+                ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [inst_center [$iterm getInst]] sx sy
+            set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+            if {$distance <= $far_limit} {
+                continue
+            }
+            set best NULL
+            set best_distance $distance
+            foreach other $nets {
+                lassign $other other_net ox oy
+                set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+                if {$d < $best_distance} {
+                    set best $other_net
+                    set best_distance $d
+                }
+            }
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$best eq "NULL" || $best_distance > $distance / 2} {
+                puts "eco: $pin stays [format %.1f [expr {$distance / double($dbu)}]] um from its leaf"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            dict set rerouted [$net getName] $net
+            dict set rerouted [$best getName] $best
+            incr moved_sinks
+            puts "eco: $pin from [$net getName] ([format %.1f [expr {$distance / double($dbu)}]] um)\
+                  to [$best getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
+        }
+    }
+}
+puts "eco: $moved_sinks far clock sinks moved to a nearer leaf"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design
+# Sign-off's extraction reads a few percent above this one on some nets (one output at 24.2 fF against its
+# 23.04 fF limit, and 72 input pins at up to 389 ps against 320), hence the margins. Hold at FF is repaired with
+# a margin as well, since sign-off times TT and its own parasitics, which this session does not load.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 set_dont_use {HB*xp67_ASAP7_75t_*}
 foreach inst $locked {
     if {[dict exists $before_cells [$inst getName]] &&
@@ -114,6 +252,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+dict for {name net} $rerouted {
+    dict set touched $name $net
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -124,8 +265,28 @@ puts "eco: [dict size $touched] nets to route again"
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 (no access point) on a pin of a net whose wires were kept. That cell's nets
+# lose their wires too, and the router starts again, at most three times.
+set attempts 0
+while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    incr attempts
+    if {$attempts > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+        error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: detailed route failed on $inst_name, which is not in the block: $message"
+    }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: no access point on $inst_name/$pin_name, its nets routed again"
+    global_route -end_incremental
+}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # fill

@@ -25,8 +25,8 @@ if {[worst_slack -max] < $setup_floor} {
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # detailed route
-# The router stops after seven passes (0 to 6). In the second routing run, the first six took 3.8 hours on 8 threads
-# and left 98 violations; the passes after that ran on one thread for 88, 43, 28, 25 and 18 minutes and left 14 after
+# The router stops after its sixth pass. In the second routing run, passes 1 to 6 took 3.8 hours on 8 threads and
+# left 98 violations; the passes after that ran on one thread for 88, 43, 28, 25 and 18 minutes and left 14 after
 # the eleventh. What is left goes to the ECO stage, whose detailed route starts from these wires.
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 6 -verbose 1

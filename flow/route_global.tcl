@@ -31,9 +31,8 @@ if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rp
 }
 
 # repair on global-route parasitics
-# Hold is repaired here only when no more than 3,000 endpoints miss it. With the chains stitched in tree order, 1,333
-# misses took 817 buffers and 58 s; before that, 8,000 misses ran for over an hour without converging. Whatever is
-# left goes to the ECO stage on extracted parasitics.
+# Hold is repaired here only when few endpoints miss it: a hold repair on global-route parasitics ran for over an
+# hour on 8,000 endpoints without converging. Whatever is left goes to the ECO stage on extracted parasitics.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -43,7 +42,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 set hold_misses [sta::endpoint_violation_count min]
 puts "hold misses at global route: $hold_misses"
-if {$hold_misses > 0 && $hold_misses <= 3000} {
+if {$hold_misses > 0 && $hold_misses <= 1000} {
     unset_dont_use {HB*xp67_ASAP7_75t_*}
     repair_timing -hold -hold_margin 5
     set_dont_use {HB*xp67_ASAP7_75t_*}
