@@ -10,6 +10,10 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 THREADS ?= 4
 SIGNOFF_DIR ?= build/signoff/rqpg
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/rqpg.toml
+# sign-off's extraction of the routed layout, which the ECO stage times against
+ECO_SIGNOFF_DIR ?= $(STAGE_DIR)/signoff_final
 ASAP7_USE_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
 export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT
@@ -32,7 +36,8 @@ backend_inputs_route_global := flow/load.tcl flow/route_global.tcl
 backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
-backend_inputs_eco := flow/load.tcl flow/eco.tcl $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)
+# The ECO stage's parasitics follow from the routed layout and are not hashed: each extraction dates its file.
+backend_inputs_eco := flow/load.tcl flow/eco.tcl
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp
@@ -63,11 +68,11 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/route_global.stamp
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/route.stamp
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
 
-# one openroad session: script, log name
+# one openroad session: script, log name, environment
 define backend_session
 	@echo "stage $(2) from $(1)"
 	@start=$$(date +%s); \
-	 if $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(STAGE_DIR)/logs/$(2).log 2>&1; then \
+	 if $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(STAGE_DIR)/logs/$(2).log 2>&1; then \
 	     echo "stage $(2) done in $$(( $$(date +%s) - start )) s, log $(STAGE_DIR)/logs/$(2).log"; \
 	 else \
 	     tail -30 $(STAGE_DIR)/logs/$(2).log; echo "stage $(2) failed, log $(STAGE_DIR)/logs/$(2).log"; exit 1; \
@@ -107,9 +112,16 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/gds.stamp $(STAGE_DIR)/final.odb
 	@rm -f $@
 	$(call backend_stream,$(STAGE_DIR)/final.def,$@)
 
-$(STAGE_DIR)/eco.gds: $(STAGE_DIR)/eco.stamp $(STAGE_DIR)/final.gds
+# sign-off's extraction of the routed layout at each corner (a partial run, which signs nothing off)
+$(ECO_SIGNOFF_DIR)/parasitics/SS.spef: $(STAGE_DIR)/gds.stamp $(STAGE_DIR)/final.gds
+	@rm -f $@
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics -D layout=final --out $(ECO_SIGNOFF_DIR) -j $(THREADS) \
+	    > $(STAGE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/eco_parasitics.log; exit 1; }
+	@test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef && test -f $(ECO_SIGNOFF_DIR)/parasitics/FF.spef
+
+$(STAGE_DIR)/eco.gds: $(STAGE_DIR)/eco.stamp $(STAGE_DIR)/final.gds $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 	@rm -f $@ $(STAGE_DIR)/eco.odb $(STAGE_DIR)/eco.def
-	$(call backend_session,flow/eco.tcl,eco)
+	$(call backend_session,flow/eco.tcl,eco,SIGNOFF_DIR=$(ECO_SIGNOFF_DIR))
 	$(call backend_stream,$(STAGE_DIR)/eco.def,$@)
 
 # routing congestion picture of the global route, for the run records

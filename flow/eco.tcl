@@ -212,6 +212,21 @@ repair_timing -setup -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
 set_dont_use {HB*xp67_ASAP7_75t_*}
+# New and resized cells keep one free site on each side. The first ECO round, without that, stopped in the router's
+# third pass on a scan flop's enable pin without an access point (DRT-1231); a new cell set against an old one
+# is the likely cause, which was not traced further.
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] ||
+        [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend new_cells [sta::find_instance $name]
+    }
+}
+if {[llength $new_cells] > 0} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+}
+puts "eco: [llength $new_cells] new or resized cells"
 foreach inst $locked {
     if {[dict exists $before_cells [$inst getName]] &&
         [lindex [dict get $before_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
@@ -267,11 +282,18 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 # The router can stop with DRT-1231 (no access point) on a pin of a net whose wires were kept. That cell's nets
 # lose their wires too, and the router starts again, at most three times.
+# The error names only its number, so the pin is read from this session's log.
+set session_log $stage_dir/logs/eco.log
 set attempts 0
 while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     incr attempts
-    if {$attempts > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-        error "eco: detailed route failed: $message"
+    set lines {}
+    if {[file exists $session_log]} {
+        set lines [lsearch -all -inline [split [exec cat $session_log] "\n"] {*DRT-1231*}]
+    }
+    if {$attempts > 3 || $message ne "DRT-1231" ||
+        ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex $lines end] -> inst_name pin_name]} {
+        error "eco: detailed route failed: $message [lindex $lines end]"
     }
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
