@@ -37,7 +37,7 @@ backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
 # The ECO stage's parasitics follow from the routed layout and are not hashed: each extraction dates its file.
-backend_inputs_eco := flow/load.tcl flow/eco.tcl
+backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp

@@ -270,6 +270,30 @@ foreach inst [$block getInsts] {
 dict for {name net} $rerouted {
     dict set touched $name $net
 }
+
+# cells whose pins the router could not reach on their old wires
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not touch and whose
+# old wires it rips up in a later pass. A restart in the same session began from 40,742 violations instead of
+# 15,367, so such a cell is listed in flow/eco_reroute.txt with the run that met it, and every net on it loses its
+# wires before the router starts.
+set reroute_file flow/eco_reroute.txt
+set reroute_lines [split [exec cat $reroute_file] "\n"]
+foreach line $reroute_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+        error "eco: $reroute_file names [lindex $line 0], which is not in the block"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -280,35 +304,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-# The router can stop with DRT-1231 (no access point) on a pin of a net whose wires were kept. That cell's nets
-# lose their wires too, and the router starts again, at most three times.
-# The error names only its number, so the pin is read from this session's log.
-set session_log $stage_dir/logs/eco.log
-set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    incr attempts
-    set lines {}
-    if {[file exists $session_log]} {
-        set lines [lsearch -all -inline [split [exec cat $session_log] "\n"] {*DRT-1231*}]
-    }
-    if {$attempts > 3 || $message ne "DRT-1231" ||
-        ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex $lines end] -> inst_name pin_name]} {
-        error "eco: detailed route failed: $message [lindex $lines end]"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "eco: detailed route failed on $inst_name, which is not in the block: $message"
-    }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: no access point on $inst_name/$pin_name, its nets routed again"
-    global_route -end_incremental
-}
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # fill
