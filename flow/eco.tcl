@@ -283,10 +283,13 @@ foreach line $reroute_lines {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    set inst [$block findInst [lindex $line 0]]
+    # the first word as written, backslashes kept, since the database's names keep them
+    regexp {^(\S+)} $line -> name
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco: $reroute_file names [lindex $line 0], which is not in the block"
+        error "eco: $reroute_file names $name, which is not in the block"
     }
+    puts "eco: every net of $name routed again"
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
