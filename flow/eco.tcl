@@ -276,6 +276,20 @@ dict for {name net} $rerouted {
 # old wires it rips up in a later pass. A restart in the same session began from 40,742 violations instead of
 # 15,367, so such a cell is listed in flow/eco_reroute.txt with the run that met it, and every net on it loses its
 # wires before the router starts.
+# Both cells that stopped it were scan flops, on the enable pin, so every net that reaches a scan enable pin is
+# routed again as well.
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]]} {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        incr scan_enable_nets
+    }
+}
+puts "eco: $scan_enable_nets untouched scan enable nets routed again"
 set reroute_file flow/eco_reroute.txt
 set reroute_lines [split [exec cat $reroute_file] "\n"]
 foreach line $reroute_lines {
