@@ -7,9 +7,11 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 ![routed layout](runs/routed.png)
 
-The block is not signed off. The full-size design has been placed, given its clock tree, routed, filled and streamed to GDS, and one full `signoff run` has judged that layout in both modes at SS, TT and FF (runs/route_third.rst). It failed six checks, which stand in signoff/pending: 132 router violations and the shorts and DRC markers that go with them, all at one spot where the clock trees of the CSR's gated clocks crowd together, setup -45.2 ps and hold -58.9 ps after extraction, one clock pin's slew, and slew and capacitance on a few data pins. The ECO stage that is to repair them has not run. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
+The block is not signed off. The full-size design has been placed, given its clock tree, routed, filled and streamed to GDS, and one full `signoff run` has judged that layout in both modes at SS, TT and FF (runs/route_third.rst). It failed six checks, which stand in signoff/pending: 132 router violations and the shorts and DRC markers that go with them, all at one spot where the clock trees of the CSR's gated clocks crowd together, setup -45.2 ps and hold -58.9 ps after extraction, one clock pin's slew, and slew and capacitance on a few data pins. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
 
-The routed figures below come from the layout that the scripts of commit 40c5cdd build. The routing stage has since been changed to repair hold at global route with up to 3,000 misses, so the scripts now build a layout that differs from global routing on and has not been routed in detail. A placement at a density of 0.45 spreads the logic and leaves far fewer hold misses, but it places at 44.07% on the basis of design review R11, over the 44% of the outline, so it is not taken (runs/placement_density.rst).
+The ECO stage (make eco) is to repair these on the routed database: it puts the CSR's gated-clock root nets on the default rule and spreads their leaf buffers, moves the far clock pin to a nearer leaf, repairs slew, setup and hold on sign-off's extraction (2,083 hold buffers), and reroutes 4,766 nets. Three rounds have run (runs/eco_rounds.rst). Each stopped in the router's third pass with DRT-1231, a scan flop's enable pin without an access point on a net that the ECO had not touched, after the first two passes had brought the router from about 15,400 violations to 1,666. The stage now reroutes every scan enable net from the start; that round had not ended when this README was written.
+
+The routed figures below come from the layout that the scripts of 40c5cdd build; the routing scripts are back at that content since commit ae0007a. A placement at a density of 0.45 spreads the logic and leaves far fewer hold misses, but it places at 44.07% on the basis of design review R11, over the 44% of the outline, so it is not taken (runs/placement_density.rst).
 
 ## Targets and results
 
@@ -32,7 +34,7 @@ The routed figures below come from the layout that the scripts of commit 40c5cdd
 | SLVT share | at most 32% of cells | 4.12% routed (3,347 of 81,334 cells) | runs/route_third.rst | 40c5cdd |
 | static IR drop | 3% per rail | 1.86% VDD, 0.65% VSS, routed, sign-off's ir with the bumps as sources and workload activity | runs/route_third.rst | 40c5cdd |
 | power | reported | 70.57 mW at TT on the workload, of which 40.47 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/route_third.rst | 40c5cdd |
-| routing | no violation, signals M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow; detailed route on M2 to M7 left 132 router violations after seven passes (sign-off counts 84, 21 shorts), all at one spot; open | runs/route_third.rst | 40c5cdd |
+| routing | no violation, signals M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow; detailed route on M2 to M7 left 132 router violations after seven passes (sign-off counts 84, 21 shorts), all at one spot; open, the ECO stage has not yet reached a routed database (runs/eco_rounds.rst) | runs/route_third.rst | 40c5cdd |
 | clock slew | at most 60 ps at each clock pin | 215.1 ps at one pin (u_packet_assembler.asm_data[195]) at TT; open | runs/route_third.rst | 40c5cdd |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the routed netlist, pass | runs/route_third.rst | 40c5cdd |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | make bench | 2124d42 |
@@ -44,7 +46,7 @@ signoff/pending lists every check that failed in the full sign-off run, with its
 
 Closed: the interface specification, the protocol models (make model), the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars, constraints for func and shift, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement with setup and hold met at ideal clocks, the clock tree with setup and hold met in both modes and the scan chains stitched along it (2,393 hold buffers instead of 12,896), global routing with no overflow, RTL freeze and the outline, fill and the GDS, and a full sign-off run in both modes at every corner, in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints and bench checks pass on the routed layout. Design review R10 is covered there; R11's base-revision figure is in runs/rtl_freeze.rst, and its final-revision run is still to come.
 
-Open: the cell count against the estimate; the 132 router violations, setup and hold after extraction, one clock pin's slew and a few data pins' slew (the ECO stage, and a clock tree that does not pile the CSR's gated-clock trees onto one spot); detailed routing that takes 3.5 hours for seven passes; the hand-off views on a routed database (the targets exist); and the final revision (path recycling). The survivor of the control draw (mutant 100, register bridge) is judged unobservable at the ports within the interface specification and is not proved.
+Open: the cell count against the estimate; the 132 router violations, setup and hold after extraction, one clock pin's slew and a few data pins' slew (the ECO stage, whose rounds so far stopped on DRT-1231, and a clock tree that does not pile the CSR's gated-clock trees onto one spot); detailed routing that takes 3.5 hours for seven passes; the hand-off views on a routed database (the targets exist); and the final revision (path recycling). The survivor of the control draw (mutant 100, register bridge) is judged unobservable at the ports within the interface specification and is not proved.
 
 ## Tools
 
@@ -66,7 +68,7 @@ Other targets:
 |---|---|
 | make synth | synthesis through OpenROAD-flow-scripts into build/rqpg |
 | make place | floorplan, pins, power grid, scan replacement, placement and chain stitching, each stage saved as a database |
-| make cts, make route_global, make route, make gds, make eco | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check, and an ECO round on the routed database |
+| make cts, make route_global, make route, make gds, make eco | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check, and an ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final), with eco.odb and eco.gds as its results |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the hand-off views in build/rqpg/views: GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF and the SDC of each mode |
