@@ -8,7 +8,8 @@ SHIFT_SDC ?= constraints/rqpg_shift.sdc
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
-THREADS ?= 4
+# 8 threads built the routed layout; the stage stamps hold the count, so another one builds the stages again
+THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/rqpg.toml

@@ -6,7 +6,8 @@ STAGE_DIR ?= build/rqpg
 SYNTH_NETLIST ?= $(STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v
 FLOW_SDC ?= constraints/rqpg_func.sdc
 OPENROAD ?= openroad
-THREADS ?= 4
+# 8 threads built the routed layout; the stage stamps hold the count, so another one builds the stages again
+THREADS ?= 8
 UTILIZATION_TARGET ?= 44
 
 # the Vt flavours follow synthesis

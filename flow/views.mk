@@ -7,7 +7,8 @@ SHIFT_SDC ?= constraints/rqpg_shift.sdc
 OPENROAD ?= openroad
 STA ?= sta
 SIGNOFF ?= signoff
-THREADS ?= 4
+# 8 threads built the routed layout; the stage stamps hold the count, so another one builds the stages again
+THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
 

@@ -72,7 +72,7 @@ Other targets:
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the hand-off views in build/rqpg/views: GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF and the SDC of each mode |
-| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; pass the thread count the layout was built with (THREADS), since the stage stamps include it (8 for the layout in runs/route_third.rst) |
+| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; the stage stamps include the thread count (THREADS), whose default of 8 built the layout in runs/route_third.rst; any other count, on this or any target that reads the layout (make views-files too), builds the clock tree and the routing again |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
