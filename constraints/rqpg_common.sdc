@@ -7,6 +7,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock slew
+# Sign-off holds every clock pin to 60 ps at the typical corner, and the tree is built and judged at the slow corner.
+# Near 60 ps a clock pin is at least 1.07 times slower at SS than at TT, so 64 ps at SS keeps it within 60 at TT.
+set_max_transition -clock_path 64 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

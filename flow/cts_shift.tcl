@@ -17,6 +17,7 @@ read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] \
     -filter "lib_pin_name == SE"]
+set_macro_hold_margin
 
 report_tns -digits 1 > $report_dir/cts_shift_slack.rpt
 report_tns -min -digits 1 >> $report_dir/cts_shift_slack.rpt

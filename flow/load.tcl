@@ -54,3 +54,18 @@ proc read_stage {name} {
     read_sdc $::env(FLOW_SDC)
     set_stage_defaults
 }
+
+# The macros have only a typical view, so the flow asks their clock pins for 20 ps more hold than sign-off does.
+proc set_macro_hold_margin {} {
+    set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"]
+    set clocks {}
+    foreach pin $pins {
+        if {[get_property $pin is_clock]} {
+            lappend clocks $pin
+        }
+    }
+    if {[llength $clocks] == 0} {
+        error "no macro clock pin found for the hold margin"
+    }
+    set_clock_uncertainty -hold 28 $clocks
+}

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+set_macro_hold_margin
 
 # global route
 # M1 carries only the cell pins and their access. M8 and M9 are left to the supply mesh.
@@ -31,8 +32,8 @@ if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rp
 }
 
 # repair on global-route parasitics
-# Hold is repaired here only when few endpoints miss it: a hold repair on global-route parasitics ran for over an
-# hour on 8,000 endpoints without converging. Whatever is left goes to the ECO stage on extracted parasitics.
+# Hold is repaired here so that the routed database needs only a small ECO. Setup keeps 10 ps of slack for the
+# hold buffers' wires, which the incremental route adds after the repair.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -40,13 +41,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-set hold_misses [sta::endpoint_violation_count min]
-puts "hold misses at global route: $hold_misses"
-if {$hold_misses > 0 && $hold_misses <= 1000} {
-    unset_dont_use {HB*xp67_ASAP7_75t_*}
-    repair_timing -hold -hold_margin 5
-    set_dont_use {HB*xp67_ASAP7_75t_*}
+puts "hold misses at global route: [sta::endpoint_violation_count min]"
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+for {set pass 1} {$pass <= 3 && [sta::endpoint_violation_count min] > 0} {incr pass} {
+    repair_timing -hold -hold_margin 5 -setup_margin 10
 }
+set_dont_use {HB*xp67_ASAP7_75t_*}
+puts "hold misses after repair: [sta::endpoint_violation_count min]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

@@ -8,7 +8,8 @@ FLOW_SDC ?= constraints/rqpg_func.sdc
 OPENROAD ?= openroad
 # 8 threads built the routed layout; the stage stamps hold the count, so another one builds the stages again
 THREADS ?= 8
-UTILIZATION_TARGET ?= 44
+# the base revision set the outline at 44%; the final revision keeps it at 48% at most
+UTILIZATION_TARGET ?=
 
 # the Vt flavours follow synthesis
 ASAP7_USE_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)

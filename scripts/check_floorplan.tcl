@@ -1,5 +1,7 @@
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/rqpg/placed.odb"}]
-set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 44}]
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : ""}]
+set frozen_core [expr {[info exists ::env(FROZEN_CORE_UM)] ? $::env(FROZEN_CORE_UM) : "299.376 149.04"}]
+set frozen_die [expr {[info exists ::env(FROZEN_DIE_UM)] ? $::env(FROZEN_DIE_UM) : "303.696 153.36"}]
 if {![file exists $database]} {
     puts "FAIL placed database $database is missing"
     exit 1
@@ -26,8 +28,18 @@ proc um {value} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# outline
+# RTL freeze fixed the outline, and every later placement of either revision keeps it.
+lassign $frozen_core core_width core_height
+lassign $frozen_die die_width die_height
+check [expr {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001}] \
+    [format "core %.3f x %.3f um, frozen at %s x %s um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
+check [expr {abs([um [$die dx]] - $die_width) < 0.001 && abs([um [$die dy]] - $die_height) < 0.001}] \
+    [format "die %.3f x %.3f um, frozen at %s x %s um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+
 # utilization
-# Cells with scan flops, taps and endcaps, and the macros, over the core, without fill.
+# Cells with scan flops, taps and endcaps, and the macros, over the core, without fill. The base revision's
+# figure set the outline at RTL freeze and is reported on later placements; the final revision has a ceiling.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,8 +52,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-check [expr {$utilization <= $utilization_target}] [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2) at or\
-    under %s%%" $utilization $cell_area $macro_area $utilization_target]
+if {$utilization_target eq ""} {
+    puts [format "info utilization %.2f%% (cells %.0f um2, macros %.0f um2), no ceiling for this revision" $utilization \
+        $cell_area $macro_area]
+} else {
+    check [expr {$utilization <= $utilization_target}] [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2)\
+        at or under %s%%" $utilization $cell_area $macro_area $utilization_target]
+}
 
 # macros
 proc macros {master_name pattern} {

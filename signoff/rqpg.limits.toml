@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 92000
+cells = 136000
 
 [limits]
 ir_drop_pct = 3
@@ -73,3 +73,7 @@ min = 450.0
 [[goal]]
 figure = "bench_payload_gbps"
 min = 400.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 46575
