@@ -202,6 +202,8 @@ Words that arrive while rst_core_n is low are ignored. Words that arrive during 
 The contract is at most 8 words in any 16 consecutive cycles. Within it no word is lost, and each word is written into the path bank within 24 cycles of its arrival.
 A word that finds the feedback queue full is dropped and increments FB_DROP_COUNT.
 
+In the final revision a word with congested or timed out set starts the recycling of its path, which gives the path a new entropy offset and resets its sequence once everything sent on it is acknowledged (:doc:`spec`, Final revision). The same section states the final revision's limit on the bound of 24 cycles.
+
 The congestion-control block must count acked in the block's path units: a packet with B payload bytes adds max(1, ceil(B / 64)) to sent, and the same amount must be added to acked when it is acknowledged or declared lost.
 A path with nothing outstanding then has acked equal to sent.
 

@@ -5,7 +5,7 @@ Every packet of a QP slot reads the slot's next PSN in QP context A and the slot
 Feedback words, table accesses through the register port and the clear write the same words, and in the final revision path recycling adds a third writer.
 Two Murphi models check these rules before the RTL is written.
 The message model (model/rqpg_messages.m) holds the units as processes that exchange segments, feedback words, table accesses and clear writes, in any interleaving.
-The pipeline model (model/rqpg_pipeline.m) runs the path-select pipeline cycle by cycle against its tables.
+The pipeline model (model/rqpg_pipeline.m) runs the path-select pipeline cycle by cycle against its tables, and a second file (model/rqpg_pipeline_final.m) adds the marks, the drain tests and the recycle writes of the final revision, so that the base model and its results stay as they are.
 
 Both are checked with Rumur 2025.02.02 (Debian package rumur).
 scripts/run_models.sh generates each verifier, compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with two threads, writing every file into build/model/.
@@ -90,27 +90,81 @@ Cover statements make the run reach forwarding at two and at three cycles, a tab
 
 The model leaves out acked and cwnd values (feedback takes write cycles only), the path sequence (it shares the write and the forwarding of sent), path enables and discards, the final revision, the header and payload stages, the feedback rate contract and counter wrap.
 
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision's pipeline model follows :doc:`spec`, Final revision.
+It holds the sequence, sent and acked of every path word, the marks and a line of four retests, and each feedback word carries a flag and an acked value.
+The acked value either repeats the last one sent for its word or acknowledges every packet written back on the path, so that every drain can complete. Every path of a slot is enabled.
+The maximum tree picks any path that the segment read unmarked, or any path when it read every path marked, as the RTL's comparison does.
+
+===============  ==============================================================================================
+step             work in the model, in addition to the base model
+===============  ==============================================================================================
+issue decision   a waiting segment is issued only when the decision of the previous cycle saw an unmarked path of
+                 its slot (the stored marks and the marks that the feedback write of that cycle sets), and never in
+                 the cycle after a retest was armed
+cycle 0          the slot's marks are read with the words
+cycle 1          the sequence is checked only on the paths read unmarked, since a marked path may be recycled
+                 under the segment without effect on it
+feedback write   drain test against the stored sent, or a retest armed four cycles ahead, and the recycle
+retest           compared with the stored words in its cycle, and the recycle. The feedback head for its bank waits
+table access     waits while a retest is armed and in a cycle in which a feedback write makes a drain test
+===============  ==============================================================================================
+
+================  =====  ==================================================================================
+constant          value  meaning
+================  =====  ==================================================================================
+slots             2      QP slots (a scalarset)
+paths             2      path banks (a scalarset), both enabled in every slot
+SEGMENTS          3      segments in a run, of 1 or 2 path units (2 in pipeline_final_three_words)
+FEEDBACK_WORDS    2      feedback words in a run (3 in pipeline_final_three_words)
+FEEDBACK_DEPTH    2      feedback queue entries
+ACCESSES          1      table access in a run (PSN write, path word low write or read, high write, QP context
+                         B write)
+RETEST_DELAY      4      cycles from a feedback write to its retest
+================  =====  ==================================================================================
+
+Six more constants, all true as written, each remove one stall or bypass for a negative run: MARK_BYPASS, RETEST_BUBBLE, RETEST_CANCEL, FEEDBACK_YIELDS, RETEST_CYCLE_ARMS and ACCESS_WAITS.
+
+Besides the checks of the base model, it checks that no segment takes a path that was marked before its cycle 0, that a recycle is made only on a marked path whose acked equals the sent of every segment selected so far and while no segment of the slot that read the path unmarked is in cycles 1 to 3, that QP context B has at most one writer in a cycle, that a table read never falls between a mark and its retest, and that every marked path whose acked equals its sent has a retest armed.
+A waiting segment counts as work for the deadlock check only once the issue decision has seen a free path of its slot, because a slot whose paths are all marked waits for the congestion-control block.
+Cover statements make the run reach a segment waiting with every path of its slot marked, a retest armed with a segment on the path in selection, a recycle by a retest and one at a feedback write, a table access waiting for a retest and a feedback head waiting for a retest of its bank.
+Three feedback words are needed for a path to be recycled and marked again within one retest's four cycles, so pipeline_final_three_words runs with three words and two segments.
+
+The model leaves out cwnd and headroom, the offset values (the message model checks the new offset, and this model the write port of QP context B), path enables and discards, the header and payload stages, the feedback rate contract and so the queue bound with retests (derived in :doc:`spec`, Final revision), counter wrap, and the way the RTL obtains the stored words for a drain test. The test uses the words as stored at the start of its cycle, and the reads and forwarding that give them are checked only by the bench.
+
 Results
 -------
 
-Times are wall-clock times of one run of the script on the development machine (15 cores, shared with other work), with two threads for the full runs. An earlier run took 105 s for messages_final.
+Times are wall-clock times of one run of the script on the development machine (15 cores, shared with other work), with two threads for the full runs. Earlier runs took 105 s and 122 s for messages_final.
+A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_retest_early and pipeline_no_retest_bubble that is the recycle meeting a write-back on the bank's write port, one step before the write-back would overwrite the reset sequence.
 
 ============================  ================================================  ==========  ======  ==============================================
 run                           change from the model as written                  states      time    result
 ============================  ================================================  ==========  ======  ==============================================
-messages_base                 REVISION = 0                                      658,920     6 s     no error
-messages_final                none                                              10,277,901  122 s   no error
+messages_base                 REVISION = 0                                      658,920     5 s     no error
+messages_final                none                                              10,277,901  90 s    no error
 messages_mark_kept            a register write keeps the recycling mark         296,778     3 s     recycling path that is not draining
 messages_early_drain          drain tested with segments in selection           1,350       0 s     sequence written under a segment in selection
 messages_old_offset           new offset excludes only the other paths          503         0 s     recycled offset equals the old one
-messages_flag_merge           merged feedback words keep only the last flag     5,364       1 s     congestion flag lost
-messages_byte_units           acked counted in bytes rounded down               3,803       0 s     recycling path that is not draining
+messages_flag_merge           merged feedback words keep only the last flag     5,364       0 s     congestion flag lost
+messages_byte_units           acked counted in bytes rounded down               3,803       1 s     recycling path that is not draining
 pipeline                      none                                              925,528     3 s     no error
 pipeline_no_forward_three     no forwarding from the hold register              14,210      0 s     PSN misses an earlier segment of the slot
 pipeline_resume_early         issue resumes in the cycle of the table write     235         0 s     PSN misses an earlier segment of the slot
+pipeline_final                none (final revision's file)                      20,598,477  131 s   no error
+pipeline_final_three_words    FEEDBACK_WORDS = 3, SEGMENTS = 2                  15,465,576  106 s   no error
+pipeline_no_mark_bypass       issue decision without the mark of its cycle      4,933,992   46 s    segment takes a path marked before its cycle 0
+pipeline_no_retest_bubble     issue in the cycle after a retest is armed        729,331     6 s     recycle and write-back meet on a bank port
+pipeline_retest_early         retest three cycles after the feedback write      98,333      1 s     recycle and write-back meet on a bank port
+pipeline_feedback_in_retest   feedback head writes in the retest's cycle        255,377     3 s     recycle and feedback meet on a bank port
+pipeline_test_in_retest       drain test at a feedback write in a retest cycle  255,389     2 s     two recycles meet on QP context B
+pipeline_access_during_test   table access while a drain test is armed or made  1,426       0 s     table write and recycle meet on QP context B
+pipeline_no_retest_cancel     recycle leaves its path's retests armed, 3 words  6,248,252   66 s    sequence reset under a segment in selection
 ============================  ================================================  ==========  ======  ==============================================
 
-The whole script took 3 minutes, most of it in messages_final, and generating and compiling the ten verifiers about 45 s.
+The whole script took 8 minutes 40 s with a peak of 1.7 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words, and generating and compiling the nineteen verifiers about 57 s.
 
 Rules settled by the models
 ---------------------------
@@ -148,28 +202,32 @@ Path recycling (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A feedback word with congested or timed out set marks its path recycling when it is written, whether or not the path is enabled or already marked.
-A marked path is not eligible.
+A marked path is not eligible. A segment reads the marks in cycle 0 as stored at its start, so the mark of a feedback write in cycle f is seen from f + 1.
+The issue decision adds the mark that the feedback write of its own cycle sets. Without this bypass (pipeline_no_mark_bypass), a segment issued in the cycle after the last free path of its slot was marked reads every path marked, and the fallback of the comparison gives it a marked path.
 
-The drain test compares acked with sent on a marked path.
-It is made in the cycle of the feedback write when no segment is in cycles 0 to 3.
-Otherwise it is made once every segment that was in those cycles at the feedback write has written back, using the sent that they wrote and without waiting for another feedback word.
-Segments issued after the mark read it and never take the path.
-A test made at the feedback write against the stored sent would recycle the path while a segment issued before the mark still takes it, and that segment's write-back would overwrite the reset sequence.
+The drain test compares acked with sent on a marked path at every feedback write to it.
+It is made in the cycle of the feedback write when no segment is in cycles 0 to 3 and no retest falls in that cycle.
+Otherwise the write arms a retest four cycles later, when every segment that was in those cycles has written back, against the stored words and without waiting for another feedback word.
+A test made at the feedback write against the stored sent while a segment issued before the mark is still in selection (messages_early_drain), or a retest one cycle early (pipeline_retest_early), recycles the path in the cycle of that segment's write-back, whose sequence then overwrites the reset.
+No segment is issued in the cycle after a retest is armed. Without that missing issue (pipeline_no_retest_bubble), a segment of another slot writes back on the same bank in the retest's cycle.
+In a retest's cycle the feedback head for its bank waits (pipeline_feedback_in_retest), and a feedback write to another bank arms a retest instead of testing at once, because two recycles in one cycle would meet on QP context B (pipeline_test_in_retest).
+A recycle cancels the retests armed for its path. Without this (pipeline_no_retest_cancel), a path recycled at a feedback write and marked again by a third word is recycled a second time by the first word's retest while a segment issued between the two marks is still in selection.
 
-A drained path gets a new entropy offset, its sequence is set to zero and its mark is cleared, in one write to the path word (bits 15:0) and one to the offset field of QP context B.
+A drained path gets a new entropy offset, its sequence is set to zero and its mark is cleared, in one write to the path word (bits 15:0) and one to the offset field of QP context B, in the cycle of the test.
 The sequence reset shares the cycle of the feedback write when the test is made there, since the masks are disjoint.
-When the test is repeated after the write-backs there is no feedback write to share, so the recycling logic needs write cycles of its own on the path bank and on QP context B, after selection.
-A recycle write and a table access never share a cycle on the same word.
+A retest's recycle takes its own cycle on the path bank and on QP context B, in which selection writes no bank.
 
-The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, the recycled path's own offset included. At least eight values are always free.
-A rule that excluded only the other paths' offsets would give a path its old offset back, and with it the same route in the fabric.
+The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the recycled path's own offset included. At least eight values are always free, ten with NUM_PATHS = 6.
+A rule that excluded only the other paths' offsets would give a path its old offset back, and with it the same route in the fabric (messages_old_offset).
 
-A register write to either half of a path word clears that path's mark without assigning a new offset.
-Without this, a slot reassigned with sent and acked set to zero keeps its mark, no feedback word ever tests its drain, and the first segment of the slot waits forever with every later segment behind it.
+A table access waits while a retest is armed and in a cycle in which a feedback write makes a drain test, so every test and recycle that has started comes before it.
+Without this (pipeline_access_during_test), a register write of QP context B meets a recycle on its write port.
+A register write to either half of a path word clears that path's mark without assigning a new offset, and since no test is then armed, none is cancelled.
+Without this, a slot reassigned with sent and acked set to zero keeps its mark, no feedback word ever tests its drain, and the first segment of the slot waits forever with every later segment behind it (messages_mark_kept).
+A register write of QP context B leaves the marks and the armed retests as they are, and a later recycle takes its new offset from the offsets as written.
 
 A segment whose enabled paths are all recycling waits at the head of selection, and segments of other slots wait behind it.
-The wait ends with the drain, provided that the congestion-control block counts acked in path units (max(1, ceil(B / 64)) for a packet of B payload bytes) for every packet acknowledged or declared lost.
-The issue decision needs the slot's path enables and marks in cycle 0.
+The wait ends with the drain, provided that the congestion-control block counts acked in path units (max(1, ceil(B / 64)) for a packet of B payload bytes) for every packet acknowledged or declared lost (messages_byte_units).
 
 Directed cases
 --------------
@@ -210,6 +268,34 @@ flag_merge                 final     one zero-length SEND on slot 0; after the p
 units_drain                final     on slot 0 with 0x501 = 0x00000101, a zero-length SEND and a 100-byte SEND;       0x800 reads sent 3 before the feedback; path 0 is recycled only by the word
                                      after both packets, fb_data 0x40100000800 (acked 2, congested), then             with acked 3 (0x500 reads 0x00000012 after it, and not before)
                                      0x40100000c00 (acked 3, congested)
+issue_after_last_mark      final     slot 0 with 0x901 = 0x00400000 (both paths cwnd 64); two zero-length SENDs,      the third packet (PSN 2) never leaves on a marked path: either it leaves on
+                                     which take path 0 (port 0xC000) and path 1 (port 0xC400); after both, fb_data    path 1 (port 0xC400) before path 1's mark, and 0x900 then reads 0x00020002, or
+                                     0x40100000000 and 0x40100000080 (paths 0 and 1, acked 0, congested) in           it leaves on path 0 with port 0xC800 only after the last word, and 0x500 then
+                                     consecutive cycles; a third zero-length SEND offered k cycles after the second   reads 0x00000012, 0x800 0x00020001 and 0x900 0x00010001
+                                     word for k = 0 to 6, one run each; 40 cycles later fb_data 0x100000400 (path 0,
+                                     acked 1, cwnd 64)
+retest_other_slot          final     slot 1 with 0x502 = 0x00000010, 0x503 = 0x00000103, 0x803 = 0 and 0x903 =        the slot 1 packet leaves on path 1 (port 0xC400) and the slot 0 packet on path
+                                     0x00400000, so that its packets take path 1; a zero-length SEND on slot 1, then  0 (port 0xC000), both with PSN 0; slot 1 path 0 is recycled: 0x502 reads
+                                     one on slot 0; fb_data 0x40100000001 (slot 1, path 0, acked 0, congested) k      0x00000012 and 0x802 reads 0; 0x800 and 0x902 read 0x00010001
+                                     cycles after the first wqe_* transfer for k = 0 to 12, one run each
+feedback_in_retest         final     as retest_other_slot without the slot 0 SEND, and with fb_data 0x80000000 (slot  0x502 reads 0x00000012, 0x802 reads 0 and 0x801 reads 0x00200000 in every run
+                                     0, path 0, acked 0, cwnd 32) j cycles after the flagged word for j = 1 to 6,
+                                     one run for each k and j
+two_recycles               final     as feedback_in_retest with the second word fb_data 0x40100000080 (slot 0, path   both paths are recycled in every run: 0x502 reads 0x00000012 and 0x500 reads
+                                     1, acked 0, cwnd 64, congested)                                                  0x00000020, 0x802 and 0x900 read sequence 0
+offset_write_at_recycle    final     slot 1 with 0x502 = 0x00000010 and 0x503 = 0x00000103; fb_data 0x40100000081     0x502 reads 0x00000030 (recycle, then the write) or 0x00000010 (the write,
+                                     (slot 1, path 1, acked 0, congested) with nothing outstanding; a register write  then the recycle from the written offsets), and 0x902 reads 0, in every run
+                                     0x502 = 0x00000030 with reg_req raised at 20 successive clk_core phases around
+                                     the word, one run each
+remark_in_retest           final     slot 1 with 0x502 = 0x00000010, 0x503 = 0x00000103, 0x803 = 0x00400000 and       PSNs 0 and 1 in order, every packet and register read accepted by the
+                                     0x903 = 0x00400000; two zero-length SENDs on slot 1, which take path 0 and then  reference model, and no packet leaves on path 1 with an offset that was
+                                     path 1 unless it is marked; fb_data 0x40100000081 (slot 1, path 1, acked 0,      replaced before it left; at the end 0x902 reads sequence 0 whenever path 1 was
+                                     congested), 0x100000081 (acked 0) two cycles later and 0x40100000081 one cycle   recycled after its last packet
+                                     after that, starting k cycles after the first wqe_* transfer for k = 0 to 10,
+                                     one run each; after the packets, fb_data 0x100000481 (acked 1)
+
 =========================  ========  ===============================================================================  ==============================================================================
 
-The values of fresh_offset assume NUM_PATHS = 8. With fewer paths the offsets word holds offset p on each path p below NUM_PATHS and the new offset is NUM_PATHS.
+The values of fresh_offset assume NUM_PATHS = 8. With fewer paths the offsets word holds offset p on each path p below NUM_PATHS and the new offset is NUM_PATHS (6, port 0xD800, and 0x500 reads 0x76546210).
+
+The final revision's counterexamples give these cases: messages_early_drain and pipeline_retest_early give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_no_retest_bubble retest_other_slot, pipeline_feedback_in_retest feedback_in_retest, pipeline_test_in_retest two_recycles, pipeline_access_during_test offset_write_at_recycle and pipeline_no_retest_cancel remark_in_retest.

@@ -211,7 +211,7 @@ On the path banks' write ports the priority is the clear, then selection, then f
 The clear runs only while no segment or feedback word is taken, so in operation the order is selection, feedback, register port.
 Selection writes a given bank at most every other cycle, because segments are issued at least two cycles apart, so feedback always finds a free cycle on any bank within two cycles.
 The register port writes a table word only after the pipeline has drained (`Table access`_), so its write never meets a selection write, and it waits for a cycle without a feedback write to the same bank.
-The masks of selection and feedback are disjoint. The base revision does not merge the two into one cycle. The final revision adds the recycling logic as a writer of bits 15:0, which shares a feedback write's cycle when the two coincide (`Final revision`_).
+The masks of selection and feedback are disjoint. The base revision does not merge the two into one cycle. The final revision adds the recycling logic as a writer of bits 15:0, which shares a feedback write's cycle or, for a retest, takes a cycle in which selection writes no bank (`Final revision`_).
 
 Reads of the regfiles are made by selection in cycle 0 of every segment and by the register port in a cycle in which selection does not read.
 
@@ -572,6 +572,8 @@ The core margin is 2.16 um on every side, so the die is 303.696 x 153.36 um.
 The same netlist places there at 43.95%, with 11,139 um2 of cells (last column of the table).
 The final revision adds about 8% to the cell area. On the same basis that is 12,030 um2 of cells and about 46.0%, 2 points under its limit of 48% in the same outline.
 
+The 44% figure set the outline once, at RTL freeze. Later placements of the base revision keep that outline, and their utilization is reported on the same basis without a ceiling, since repair and hold buffers move it. The final revision is held to 48% in the same outline.
+
 Bands and channels
 ~~~~~~~~~~~~~~~~~~
 
@@ -695,6 +697,15 @@ Clock tree
 
 Both clocks enter on the east edge.
 The clk_core tree is built from there and balanced for the port registers along the south edge, because the port budgets count from the mean clock arrival at those registers.
+Every clock gate drives a tree of its own below it.
+The CSR's gates are moved to the centre of their registers before the tree is built. Placement puts them side by side beside the decode that drives their enables, while the 16 or 32 registers of each gate spread along the header lanes that read them, so their root nets would all leave from one spot.
+
+Sign-off holds every clock pin to 60 ps of slew at the typical corner. The tree is built and judged at the slow corner, so the constraints of both modes set ``set_max_transition -clock_path`` to the slow-corner value that keeps a pin within 60 ps at TT.
+On the routed layout of the second ECO stage (sign-off's extraction), the 418 clock pins between 50 and 70 ps at TT were 1.066 to 1.25 times slower at SS. The limit at SS is therefore 60 x 1.066, rounded down to 64 ps.
+The tree builder sizes its nets against the Liberty limit of 320 ps and does not read the constraint, so the clock-tree stage repairs every clock net with a load over the limit: first a stronger driver, then one buffer for each group of loads within 20 um of each other.
+It repairs to 80% of the limit (51.2 ps) on placement parasitics, because routed clock nets come out longer than the estimate.
+After the tree, branches whose latest register is a delay step (40 ps at SS) or more ahead of the 99th percentile of all registers are delayed, and early branches of one net that stand within 20 um of each other share one delay buffer at their centre, so that no net carries a row of delay buffers.
+scripts/check_clock_slew.tcl reads the slew at every pin of the tree (buffers, gates and clock pins) at each corner and mode on the final layout, and make signoff fails where one is over the limit.
 
 Timing budgets
 --------------
@@ -862,36 +873,86 @@ Final revision
 
 The final revision adds path recycling. It is not built yet.
 It is delivered as a patch that is applied to a copy of the RTL and testbench and built by the same scripts in the same outline, macro positions and pin positions.
-Its rules were settled with the message model (:doc:`models`), whose negative runs show the failure that each rule prevents.
+Its rules were settled with the message model and checked cycle by cycle with the pipeline model (:doc:`models`), whose negative runs show the failure that each rule prevents.
+In this section f is the cycle in which the feedback queue writes a word into the path bank, and (s, p) is the word's slot and path.
 
 Marks
 ~~~~~
 
 A feedback word with congested or timed out set marks its path recycling when it is written, whether or not the path is enabled or already marked.
 Words for the same slot and path that merge in the feedback queue take the OR of their flags, so that no flag is lost.
-The marks are a table of 128 x NUM_PATHS control flops, reset by rst_core_n and read in cycle 0.
-A marked path is not eligible.
-The issue decision needs the slot's path enables and marks in cycle 0. A segment whose enabled paths are all marked waits at the head of selection, and the segments behind it wait too. The wait ends with the drain, because acked and sent count the same path units.
-A register write to either half of a path word clears that path's mark without giving it a new offset, so a slot that software sets up again never inherits a mark.
+The marks are a table of 128 x NUM_PATHS control flops. rst_core_n clears every mark, and the clear leaves them as they are, because feedback is ignored until clear_done, so every mark is zero when the clear ends.
 
-Drain and recycle
-~~~~~~~~~~~~~~~~~
+The mark set by a feedback write in cycle f is stored at the end of f.
+A segment reads its slot's marks in cycle 0, as stored at the start of that cycle, and registers them. In cycle 1 a marked path is not eligible.
+A segment in cycle 0 in cycle f therefore does not see the mark of that cycle's write and may still take the path, and every segment in cycle 0 from f + 1 sees it and never takes the path.
 
-The drain test compares acked with sent on a marked path.
-It is made in the cycle of the feedback write when no segment is in cycles 0 to 3.
-Otherwise it is made once every segment that was in cycles 0 to 3 at the feedback write has written back (four cycles later at most), with the sent that they wrote and without waiting for another feedback word.
-Segments issued after the mark read it and never take the path.
+A segment enters cycle 0 only when at least one of its slot's enabled paths below NUM_PATHS is unmarked in the marks that cycle 0 will read.
+The issue decision is made one cycle earlier, so it adds the mark that the feedback write of its own cycle sets (a bypass). A mark cleared in the cycle of the decision is seen by the next decision.
+The segmenter keeps a copy of each slot's path enables below NUM_PATHS for this, updated like its copy of the MTU code.
+A segment whose enabled paths are all marked waits at the head of selection, and the segments behind it wait too, those of other slots included, so the WQE queue fills and wqe_ready falls.
+The wait ends when one of those paths is recycled or has its mark cleared by a register write. A recycle follows from the drain, because acked and sent count the same path units (:doc:`interface`, Feedback). A congestion-control block that never acknowledges the packets of such a path stops the whole port.
+
+Drain test
+~~~~~~~~~~
+
+Every feedback write to a path that is marked after the write (its word is flagged or the path was already marked) makes a drain test, which compares acked with sent.
+The test is made in f when no segment is in cycles 0 to 3 in f and f is not a retest cycle. It then uses the acked being written and the sent stored at the start of f, which no segment can still change.
+Otherwise the write arms a retest of (s, p) for cycle f + 4, and no segment enters cycle 0 in f + 1.
+Every segment that was in cycles 0 to 3 in f has written back by the end of f + 3, and every later segment sees the mark, so the retest in f + 4 compares the acked and sent stored at the start of f + 4 without waiting for another feedback word.
+The missing issue in f + 1 keeps selection from writing any bank in f + 4. It costs one issue cycle for each armed retest.
+
+A feedback queue writes at most one word a cycle, so retests fall in different cycles and at most four are armed at once.
+A retest of a path that is no longer marked does nothing.
+A recycle of a path cancels every retest armed for it. A retest left armed could otherwise recycle the path a second time, after a new flag and while a segment issued between the two marks is still in selection.
+
+The drain test needs the stored sent and acked of (s, p) and the offsets of slot s at the start of its cycle. They come from reads of the path bank and QP context B in cycles that selection leaves free, brought up to date with every write to the same words after the read, or from copies.
+
+Recycle
+~~~~~~~
+
+A path that passes its drain test while still marked is recycled in the cycle of the test.
+It gets a new entropy offset, its sequence is set to zero and its mark is cleared, with one write of bits 15:0 of the path word and one of the path's offset field (bits 4p+3:4p) in QP context B, both at the end of that cycle. Sent and acked are not changed.
+A segment in cycle 0 in the recycle cycle reads the old offset and sequence with the mark still set and does not take the path. From the next cycle a segment reads the new offset, sequence zero and no mark.
+A test made at a feedback write shares that write's cycle on the path bank, since the masks are disjoint, so the bank takes one write with bits 63:32 from feedback and bits 15:0 from the recycle.
+
+The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the path's own offset included, taken from QP context B as stored at the start of the recycle cycle. The offsets of paths at and above NUM_PATHS are neither counted nor changed.
+With NUM_PATHS = 6 at least ten values are free, and the new offset always differs from the old one. The bench predicts the UDP source port from it.
 A disabled path with nothing outstanding passes the test at its feedback write and is recycled at once.
 
-A drained path gets a new entropy offset, its sequence is set to zero and its mark is cleared, with one write of bits 15:0 of the path word and one of the path's offset field in QP context B.
-The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, the path's own offset included, so it always differs from the old one. At least eight values are always free, and the bench can predict the UDP source port.
+Writers and ports
+~~~~~~~~~~~~~~~~~
 
-The recycling logic is a third writer of the path banks (bits 15:0) and a second writer of QP context B (the offset field), ranked after selection.
-When the test is made at a feedback write, the sequence reset shares that write's cycle, since the masks are disjoint. When the test is repeated after the write-backs, there is no feedback write to share, and the recycling logic takes a write cycle of its own.
-A recycle write never shares a cycle with a table access on the same word.
-The recycling logic needs the offsets of the slot's other paths, from a read of QP context B in a cycle that selection leaves free or from a copy.
+The recycling logic is a third writer of the path banks (bits 15:0) and a second writer of QP context B (the offset field).
 
-The marks add a term to cycle 1 of the path-select loop. The final revision must fit the same outline at no more than 48% utilization (`Outline`_).
+=====================  ======================================================================================================
+write cycle            rule
+=====================  ======================================================================================================
+test at a feedback     selection writes no bank in f, because no segment is in cycles 0 to 3. The recycle shares the feedback
+write (f)              write on bank p and is the only writer of QP context B
+retest (f + 4)         selection writes no bank, because of the missing issue in f + 1. The recycle takes bank p and QP context
+                       B. A feedback head for bank p waits in f + 4, whatever its slot, and a feedback write to any other bank in
+                       f + 4 arms its own retest instead of testing at once
+=====================  ======================================================================================================
+
+A recycle therefore never waits for a port, and at most one recycle is made in a cycle.
+On the path banks the order is the clear, selection, the recycle of a retest, feedback, and the register port. On QP context B it is the recycle, then the register port.
+Each retest can hold the feedback head for one cycle. With R retests on the banks of the waiting words in one busy period of the queue, the bound of `Feedback queue sizing`_ becomes 10 + R cycles and the occupancy 5 + R entries, so the contract's 24 cycles and the eight entries hold while at most three retests fall into one busy period. A longer run of feedback words on marked paths of one bank during traffic can drop a word, which is counted in FB_DROP_COUNT.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no retest is armed and the feedback queue does not write a word that makes a drain test in s. A path bank write waits for such a cycle in which its bank is also free.
+Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test.
+s - r can then exceed 4 by one cycle for each such feedback write and by up to four cycles for an armed retest.
+
+A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is armed or made in that cycle, so none is cancelled or repeated. A flagged feedback word written later marks the path again.
+A register write of QP context B changes neither the marks nor an armed retest. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word.
+Software must still not write a slot's QP context B while a WQE of that slot is inside the block (:doc:`interface`, WQE descriptors).
+
+The final revision adds no register, counter or status bit. Recycles are seen in QP context B (the new offset) and in the path word (the sequence reset), and the marks cannot be read.
+
+The marks add a term to cycle 1 of the path-select loop (the registered mark bit in each path's eligible bit). The final revision must fit the same outline at no more than 48% utilization (`Outline`_).
 
 Status of the figures
 ---------------------

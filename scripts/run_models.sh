@@ -103,6 +103,26 @@ run pipeline_no_forward_three rqpg_pipeline.m off 1 \
 run pipeline_resume_early rqpg_pipeline.m off 1 \
     "psn misses an earlier segment of the slot" RESUME_EARLY=true
 
+# final revision's pipeline, then with each stall or bypass of recycling left out
+run pipeline_final rqpg_pipeline_final.m off $threads pass
+run pipeline_final_three_words rqpg_pipeline_final.m off $threads pass \
+    FEEDBACK_WORDS=3 SEGMENTS=2
+run pipeline_no_mark_bypass rqpg_pipeline_final.m off 1 \
+    "segment takes a path marked before its cycle 0" MARK_BYPASS=false
+run pipeline_no_retest_bubble rqpg_pipeline_final.m off 1 \
+    "two writers on one bank write port" RETEST_BUBBLE=false
+run pipeline_retest_early rqpg_pipeline_final.m off 1 \
+    "two writers on one bank write port" RETEST_DELAY=3
+run pipeline_feedback_in_retest rqpg_pipeline_final.m off 1 \
+    "two writers on one bank write port" FEEDBACK_YIELDS=false
+run pipeline_test_in_retest rqpg_pipeline_final.m off 1 \
+    "two writers on the context B write port" RETEST_CYCLE_ARMS=false
+run pipeline_access_during_test rqpg_pipeline_final.m off 1 \
+    "two writers on the context B write port" ACCESS_WAITS=false
+run pipeline_no_retest_cancel rqpg_pipeline_final.m off 1 \
+    "sequence reset under a segment in selection" RETEST_CANCEL=false \
+    FEEDBACK_WORDS=3 SEGMENTS=2
+
 if [ "$failures" -ne 0 ]; then
     echo "run_models: $failures run(s) failed"
     exit 1

@@ -1,0 +1,451 @@
+diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
+--- a/model/rqpg_model_pkg.sv	2026-12-25 08:28:51.104797153 +0000
++++ b/model/rqpg_model_pkg.sv	2026-12-25 08:36:26.670940808 +0000
+@@ -53,6 +53,8 @@
+         int        path;
+         bit [15:0] acked;
+         bit [15:0] cwnd;
++        bit        flag;
++        int        id;
+     } feedback_t;
+ 
+     typedef struct {
+@@ -80,13 +82,16 @@
+         return {wqe.rkey, wqe.va, wqe.length, wqe.write, wqe.slot};
+     endfunction
+ 
+-    function automatic logic [63:0] pack_feedback(bit [6:0] slot, int path, bit [15:0] acked, bit [15:0] cwnd);
++    // flags: bit 0 congested, bit 1 timed out
++    function automatic logic [63:0] pack_feedback(bit [6:0] slot, int path, bit [15:0] acked, bit [15:0] cwnd,
++                                                  bit [1:0] flags = 2'b00);
+         logic [63:0] word;
+         word = '0;
+         word[6:0] = slot;
+         word[9:7] = path[2:0];
+         word[25:10] = acked;
+         word[41:26] = cwnd;
++        word[43:42] = flags;
+         return word;
+     endfunction
+ 
+@@ -218,6 +223,10 @@
+         int         applied;
+         bit [31:0]  read_candidates [$];
+ 
++        // recycling marks, and the feedback words of the recycling order applied so far (ids, ascending)
++        bit         mark [NUM_PATHS][128];
++        int         events_done [$];
++
+         function new();
+             reset();
+         endfunction
+@@ -226,8 +235,10 @@
+             for (int s = 0; s < 128; s++) begin
+                 context_a[s] = '0;
+                 context_b[s] = '0;
+-                for (int p = 0; p < NUM_PATHS; p++)
++                for (int p = 0; p < NUM_PATHS; p++) begin
+                     path_word[p][s] = '0;
++                    mark[p][s] = 1'b0;
++                end
+             end
+             ip_config = 16'h0040;
+             src_mac = '0;
+@@ -240,6 +251,7 @@
+             end
+             applied = 0;
+             read_candidates.delete();
++            events_done.delete();
+         endfunction
+ 
+         function rqpg_model copy();
+@@ -257,6 +269,8 @@
+             other.dest_ipv6 = dest_ipv6;
+             other.applied = applied;
+             other.read_candidates = read_candidates;
++            other.mark = mark;
++            other.events_done = events_done;
+             return other;
+         endfunction
+ 
+@@ -266,6 +280,13 @@
+             foreach (read_candidates[i])
+                 if (other.read_candidates[i] != read_candidates[i])
+                     return 0;
++            if (events_done.size() != other.events_done.size())
++                return 0;
++            foreach (events_done[i])
++                if (other.events_done[i] != events_done[i])
++                    return 0;
++            if (mark != other.mark)
++                return 0;
+             for (int s = 0; s < 128; s++) begin
+                 if (context_a[s] != other.context_a[s] || context_b[s] != other.context_b[s])
+                     return 0;
+@@ -351,6 +372,7 @@
+                     path_word[path][slot][63:32] = data;
+                 else
+                     path_word[path][slot][31:0] = data;
++                mark[path][slot] = 1'b0;
+                 return;
+             end
+             if (address >= 12'h600)
+@@ -410,6 +432,16 @@
+             return enables;
+         endfunction
+ 
++        // enabled paths that are not recycling
++        function bit [7:0] slot_eligible(bit [6:0] slot);
++            bit [7:0] eligible;
++            eligible = slot_enables(slot);
++            for (int p = 0; p < NUM_PATHS; p++)
++                if (mark[p][slot])
++                    eligible[p] = 1'b0;
++            return eligible;
++        endfunction
++
+         function bit slot_discards(bit [6:0] slot);
+             return slot_mtu(slot) == 0 || slot_enables(slot) == 0;
+         endfunction
+@@ -520,6 +552,46 @@
+                 packet.push_back(crc[8 * i +: 8]);
+         endfunction
+ 
++        // lowest offset that no path of the slot below NUM_PATHS has, the path's own included
++        function bit [3:0] fresh_offset(bit [6:0] slot);
++            bit [15:0] taken;
++            taken = '0;
++            for (int p = 0; p < NUM_PATHS; p++)
++                taken[context_b[slot][4 * p +: 4]] = 1'b1;
++            for (int o = 0; o < 16; o++)
++                if (!taken[o])
++                    return 4'(o);
++            return 4'd0;
++        endfunction
++
++        function void recycle(bit [6:0] slot, int path);
++            context_b[slot][4 * path +: 4] = fresh_offset(slot);
++            path_word[path][slot][15:0] = '0;
++            mark[path][slot] = 1'b0;
++        endfunction
++
++        // a feedback word of the recycling order: acked and cwnd, the mark, and the drain test with every
++        // packet issued before it
++        function void apply_feedback(feedback_t word);
++            int position;
++            path_word[word.path][word.slot][63:32] = {word.cwnd, word.acked};
++            if (word.flag)
++                mark[word.path][word.slot] = 1'b1;
++            if (mark[word.path][word.slot] && path_word[word.path][word.slot][47:32] == path_word[word.path][word.slot][31:16])
++                recycle(word.slot, word.path);
++            position = events_done.size();
++            while (position > 0 && events_done[position - 1] > word.id)
++                position--;
++            events_done.insert(position, word.id);
++        endfunction
++
++        function bit event_done(int id);
++            foreach (events_done[i])
++                if (events_done[i] == id)
++                    return 1;
++            return 0;
++        endfunction
++
+         // updates of a packet that has been issued on a path
+         function void issue(segment_t segment, int path);
+             bit [63:0] word;
+@@ -590,6 +662,8 @@
+ 
+         branch       states[$];
+         feedback_log feedback;
++        feedback_t   marking[$];
++        int          next_event;
+         access_t     accesses[$];
+         int          next_access;
+         segment_t    segments[$];
+@@ -618,6 +692,8 @@
+             states.delete();
+             states.push_back(start);
+             feedback.events.delete();
++            marking.delete();
++            next_event = 0;
+             accesses.delete();
+             next_access = 0;
+             segments.delete();
+@@ -663,14 +739,138 @@
+ 
+         // feedback
+ 
+-        function void add_feedback(bit [6:0] slot, int path, bit [15:0] acked, bit [15:0] cwnd, longint cycle);
++        // flag is congested or timed out (fb_data bit 42 or 43)
++        function void add_feedback(bit [6:0] slot, int path, bit [15:0] acked, bit [15:0] cwnd, longint cycle,
++                                   bit flag = 1'b0);
+             feedback_t word;
++            feedback_t kept[$];
+             word.cycle = cycle;
+             word.slot = slot;
+             word.path = path;
+             word.acked = acked;
+             word.cwnd = cwnd;
+-            feedback.add(word);
++            word.flag = flag;
++            word.id = -1;
++            if (!flag && !recycling(slot, path)) begin
++                feedback.add(word);
++                return;
++            end
++
++            // words for a recycling path are placed among the packets one by one, the earlier ones first
++            foreach (feedback.events[i]) begin
++                if (feedback.events[i].slot == slot && feedback.events[i].path == path) begin
++                    feedback.events[i].id = next_event++;
++                    marking.push_back(feedback.events[i]);
++                end else begin
++                    kept.push_back(feedback.events[i]);
++                end
++            end
++            feedback.events = kept;
++            word.id = next_event++;
++            marking.push_back(word);
++        endfunction
++
++        // a path that some admissible state has marked or that has a word of the recycling order waiting
++        function bit recycling(bit [6:0] slot, int path);
++            foreach (marking[i])
++                if (marking[i].slot == slot && marking[i].path == path)
++                    return 1;
++            foreach (states[i])
++                if (states[i].model.mark[path][slot])
++                    return 1;
++            return 0;
++        endfunction
++
++        // a word of the recycling order that a state may apply next, before a boundary at the given cycle
++        function bit event_ready(rqpg_model m, int index, longint cycle);
++            if (m.event_done(marking[index].id) || marking[index].cycle >= cycle)
++                return 0;
++            for (int k = m.applied; k < next_access; k++)
++                if (accesses[access_position(k)].acked && accesses[access_position(k)].ack_cycle <= marking[index].cycle)
++                    return 0;
++            for (int i = 0; i < index; i++)
++                if (marking[i].slot == marking[index].slot && marking[i].path == marking[index].path &&
++                    !m.event_done(marking[i].id))
++                    return 0;
++            return 1;
++        endfunction
++
++        // every state reachable from m by table writes in order and words of the recycling order in any order
++        // that keeps each path's words in arrival order
++        function void expand(rqpg_model start, longint cycle, bit acked_only, ref rqpg_model found[$]);
++            rqpg_model work[$];
++            rqpg_model m;
++            rqpg_model next;
++            int position;
++            bit known;
++            found.delete();
++            work.push_back(start);
++            while (work.size() != 0) begin
++                m = work.pop_back();
++                resolve_reads(m, cycle);
++                known = 0;
++                foreach (found[i])
++                    if (found[i].same(m))
++                        known = 1;
++                if (known)
++                    continue;
++                found.push_back(m);
++                if (m.applied != next_access) begin
++                    position = access_position(m.applied);
++                    if (accesses[position].write && accesses[position].request_cycle < cycle &&
++                        (!acked_only || accesses[position].acked) && access_in_order(m, position)) begin
++                        next = m.copy();
++                        apply_write(next, accesses[position]);
++                        work.push_back(next);
++                    end
++                end
++                foreach (marking[i])
++                    if (event_ready(m, i, cycle)) begin
++                        next = m.copy();
++                        next.apply_feedback(marking[i]);
++                        work.push_back(next);
++                    end
++            end
++        endfunction
++
++        // an access comes after every word written before its request and before every word that arrived after
++        // its answer
++        function bit access_in_order(rqpg_model m, int position);
++            if (!events_complete(m, accesses[position].request_cycle))
++                return 0;
++            if (accesses[position].acked)
++                foreach (marking[i])
++                    if (marking[i].cycle >= accesses[position].ack_cycle && m.event_done(marking[i].id))
++                        return 0;
++            return 1;
++        endfunction
++
++        // a word written into the banks before the given cycle is in every state
++        function bit events_complete(rqpg_model m, longint limit);
++            foreach (marking[i])
++                if (marking[i].cycle + FEEDBACK_WINDOW <= limit && !m.event_done(marking[i].id))
++                    return 0;
++            return 1;
++        endfunction
++
++        function void drop_applied_events();
++            bit everywhere;
++            feedback_t word;
++            while (marking.size() != 0) begin
++                everywhere = 1;
++                foreach (states[i])
++                    if (!states[i].model.event_done(marking[0].id))
++                        everywhere = 0;
++                if (!everywhere)
++                    break;
++                word = marking.pop_front();
++                foreach (states[i])
++                    foreach (states[i].model.events_done[k])
++                        if (states[i].model.events_done[k] == word.id) begin
++                            states[i].model.events_done.delete(k);
++                            break;
++                        end
++            end
+         endfunction
+ 
+         function void commit_feedback(longint now);
+@@ -696,7 +896,8 @@
+             int mtu;
+             m = model();
+             foreach (states[i])
+-                if (states[i].model.context_b[wqe.slot] != m.context_b[wqe.slot])
++                if (states[i].model.context_b[wqe.slot][63:32] != m.context_b[wqe.slot][63:32] ||
++                    (marking.size() == 0 && states[i].model.context_b[wqe.slot] != m.context_b[wqe.slot]))
+                     error = $sformatf("bench: context B of slot %0d is ambiguous when its WQE is taken", wqe.slot);
+             if (m.slot_discards(wqe.slot))
+                 return 1;
+@@ -752,6 +953,10 @@
+                 path = (access.address - ADDR_PATH) >> 8;
+                 if (path < NUM_PATHS && feedback.pending_for(access.address[7:1], path))
+                     error = $sformatf("bench: register write to 0x%03h meets feedback in flight", access.address);
++                foreach (marking[i])
++                    if (path < NUM_PATHS && marking[i].slot == access.address[7:1] && marking[i].path == path &&
++                        !m.event_done(marking[i].id))
++                        error = $sformatf("bench: register write to 0x%03h meets feedback in flight", access.address);
+             end
+             m.write_register(access.address, access.data);
+             m.applied = access.id + 1;
+@@ -767,6 +972,8 @@
+                 position = access_position(m.applied);
+                 if (accesses[position].write || accesses[position].request_cycle >= cycle)
+                     return;
++                if (!access_in_order(m, position))
++                    return;
+                 value = m.read_register(accesses[position].address);
+                 if (!accesses[position].acked) begin
+                     known = 0;
+@@ -830,6 +1037,10 @@
+                     good = value == 0;
+                 end else begin
+                     feedback.candidates(slot, path, states[i].model.path_word[path][slot][63:32], low, high, values);
++                    foreach (marking[k])
++                        if (marking[k].slot == slot && marking[k].path == path && marking[k].cycle < high &&
++                            !states[i].model.event_done(marking[k].id))
++                            values.push_back({marking[k].cwnd, marking[k].acked});
+                     good = 0;
+                     foreach (values[v])
+                         if (values[v] == value)
+@@ -851,19 +1062,35 @@
+         // apply every answered access to every state; only when nothing is inside the block
+         function bit settle(longint now);
+             branch kept[$];
++            branch child;
+             int position;
+-            foreach (states[i]) begin
+-                resolve_reads(states[i].model, now + 1);
+-                while (states[i].model.applied < next_access) begin
+-                    position = access_position(states[i].model.applied);
+-                    if (!accesses[position].acked || !accesses[position].write)
+-                        break;
+-                    apply_write(states[i].model, accesses[position]);
++            rqpg_model reached[$];
++            if (marking.size() != 0) begin
++                foreach (states[i]) begin
++                    expand(states[i].model, now + 1, 1'b1, reached);
++                    foreach (reached[r]) begin
++                        position = access_position(reached[r].applied);
++                        if ((reached[r].applied == next_access || !accesses[position].acked) &&
++                            events_complete(reached[r], now)) begin
++                            child = new(reached[r]);
++                            kept.push_back(child);
++                        end
++                    end
++                end
++            end else begin
++                foreach (states[i]) begin
+                     resolve_reads(states[i].model, now + 1);
++                    while (states[i].model.applied < next_access) begin
++                        position = access_position(states[i].model.applied);
++                        if (!accesses[position].acked || !accesses[position].write)
++                            break;
++                        apply_write(states[i].model, accesses[position]);
++                        resolve_reads(states[i].model, now + 1);
++                    end
++                    position = access_position(states[i].model.applied);
++                    if (states[i].model.applied == next_access || !accesses[position].acked)
++                        kept.push_back(states[i]);
+                 end
+-                position = access_position(states[i].model.applied);
+-                if (states[i].model.applied == next_access || !accesses[position].acked)
+-                    kept.push_back(states[i]);
+             end
+             if (kept.size() == 0) begin
+                 error = "a register read disagrees with every admissible order of accesses and packets";
+@@ -878,6 +1105,7 @@
+             drop_finished_accesses();
+             commit_feedback(now);
+             remove_duplicates();
++            drop_applied_events();
+             return 1;
+         endfunction
+ 
+@@ -912,7 +1140,7 @@
+             int room;
+             bit wins;
+             slot = segment.wqe.slot;
+-            enables = m.slot_enables(slot);
++            enables = m.slot_eligible(slot);
+             paths.delete();
+             for (int p = 0; p < NUM_PATHS; p++) begin
+                 if (!enables[p])
+@@ -957,6 +1185,7 @@
+             int udp;
+             bit [15:0] port;
+             bit must;
++            rqpg_model reached[$];
+ 
+             if (segments.size() == 0) begin
+                 error = "a packet left the block with no WQE to carry it";
+@@ -970,6 +1199,15 @@
+ 
+             foreach (states[i]) begin
+                 m = states[i].model;
++                if (marking.size() != 0) begin
++                    expand(m.copy(), cycle, 1'b0, reached);
++                    foreach (reached[r])
++                        if (events_complete(reached[r], segment.wqe_cycle)) begin
++                            child = new(reached[r]);
++                            children.push_back(child);
++                        end
++                    continue;
++                end
+                 if (m.applied == next_access) begin
+                     children.push_back(states[i]);
+                     continue;
+@@ -1039,6 +1277,7 @@
+             end
+             states = next;
+             remove_duplicates();
++            drop_applied_events();
+             if (children.size() > most_states)
+                 most_states = children.size();
+             if (states.size() > max_states) begin
