@@ -2,7 +2,9 @@ export DESIGN_NAME = rqpg
 export PLATFORM = asap7
 
 # sources and constraints
-export VERILOG_FILES = rtl/rqpg_pkg.sv $(filter-out rtl/rqpg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the final revision synthesizes its patched copy of the RTL (RTL_DIR=build/final/src/rtl)
+RTL_DIR ?= rtl
+export VERILOG_FILES = $(RTL_DIR)/rqpg_pkg.sv $(filter-out $(RTL_DIR)/rqpg_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/rqpg_func.sdc
 

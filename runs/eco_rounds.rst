@@ -135,6 +135,19 @@ Setup is met. The two hold misses end at write-data pins of an SRAM in the path 
 
 A trial that gave the header builder's slow clock net (clknet_3_7_0_u_header_builder.g_entry[3].entry_clk) a BUFx12 at the centre of its 18 loads was left out of the stage. The session keeps the old net's extracted parasitics, which do not include the new buffer's input, so that subtree appeared about 60 ps earlier than it would be, and hold repair answered with 156 buffers for 141 endpoints. The trial's first form, whose slew limit was written in seconds where the SDC's unit is ps, buffered every clock net. Its 15 pins stay in the electrical row of signoff/pending.
 
+Sign-off's power check ran the workload (test=workload,seed=2) on the same layout at TT, 70.75 mW in all. Its instance report (power/instances.tsv) gives each macro's Liberty power before power.macro_mw adds the shortfall against 3 mW and 4 mW (design review R10):
+
+=============================  ======  =========================  =================  =============
+macro                          count   Liberty power (mW, each)   power.macro_mw     total (each)
+=============================  ======  =========================  =================  =============
+fakeregfile_128x64, path bank  6       0.190 to 0.191             2.84               3.03
+fakeregfile_128x64, context A  1       0.204                      2.84               3.04
+fakeregfile_128x64, context B  1       0.166                      2.84               3.01
+fakeram7_64x256                4       2.561 to 2.597             1.49               4.05 to 4.09
+=============================  ======  =========================  =================  =============
+
+The static drop with those figures is 1.89% on VDD (at clkbuf_2_3_0_clk_core_regs) and 0.64% on VSS (at QP context B). The macros' views are typical only, so their figures are estimates.
+
 Hand-off views
 --------------
 
