@@ -147,3 +147,9 @@ PICTURE_LAYOUT ?= final
 layout-picture:
 	PICTURE_DB=$(STAGE_DIR)/$(PICTURE_LAYOUT).odb PICTURE_PNG=$(STAGE_DIR)/reports/$(PICTURE_LAYOUT).png \
 	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+# floorplan picture of the placed database, for the README: macros, cell density, registers by unit, pins
+.PHONY: floorplan-picture
+floorplan-picture:
+	PICTURE_DB=$(STAGE_DIR)/placed.odb PICTURE_PNG=$(STAGE_DIR)/reports/floorplan.png \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_picture.tcl
