@@ -871,7 +871,7 @@ Sign-off's own power and ir checks need the routed layout and have not been run 
 Final revision
 --------------
 
-The final revision adds path recycling. It is not built yet.
+The final revision adds path recycling.
 It is delivered as a patch that is applied to a copy of the RTL and testbench and built by the same scripts in the same outline, macro positions and pin positions.
 Its rules were settled with the message model and checked cycle by cycle with the pipeline model (:doc:`models`), whose negative runs show the failure that each rule prevents.
 In this section f is the cycle in which the feedback queue writes a word into the path bank, and (s, p) is the word's slot and path.
@@ -898,7 +898,7 @@ Drain test
 
 Every feedback write to a path that is marked after the write (its word is flagged or the path was already marked) makes a drain test, which compares acked with sent.
 The test is made in f when no segment is in cycles 0 to 3 in f and f is not a retest cycle. It then uses the acked being written and the sent stored at the start of f, which no segment can still change.
-Otherwise the write arms a retest of (s, p) for cycle f + 4, and no segment enters cycle 0 in f + 1.
+Otherwise the write arms a retest of (s, p) for cycle f + 4, and no segment enters cycle 0 in f + 1 or in f + 3. The retest reads the path word and QP context B in f + 3 with both read ports. At the full packet rate the second gap falls into the cycle in which no segment would enter anyway, so a retest still costs one issue cycle.
 Every segment that was in cycles 0 to 3 in f has written back by the end of f + 3, and every later segment sees the mark, so the retest in f + 4 compares the acked and sent stored at the start of f + 4 without waiting for another feedback word.
 The missing issue in f + 1 keeps selection from writing any bank in f + 4. It costs one issue cycle for each armed retest.
 
@@ -906,7 +906,9 @@ A feedback queue writes at most one word a cycle, so retests fall in different c
 A retest of a path that is no longer marked does nothing.
 A recycle of a path cancels every retest armed for it. A retest left armed could otherwise recycle the path a second time, after a new flag and while a segment issued between the two marks is still in selection.
 
-The drain test needs the stored sent and acked of (s, p) and the offsets of slot s at the start of its cycle. They come from reads of the path bank and QP context B in cycles that selection leaves free, brought up to date with every write to the same words after the read, or from copies.
+The drain test needs the stored sent and acked of (s, p) and the offsets of slot s at the start of its cycle. They are read in the cycle before the test and brought up to date with the writes of that cycle: sent from selection's write-back register, acked from the last feedback write and the offsets from the last recycle.
+For a test at a feedback write the read is made for the next word of the feedback queue while no segment is in cycles 0 to 3. A word whose read was taken by a table access waits one cycle and is read then. For a retest the read is made in f + 3.
+No read is made ahead before the first flagged word after rst_core_n, so that the base revision's timing of every port holds until then.
 
 Recycle
 ~~~~~~~
@@ -931,8 +933,8 @@ write cycle            rule
 test at a feedback     selection writes no bank in f, because no segment is in cycles 0 to 3. The recycle shares the feedback
 write (f)              write on bank p and is the only writer of QP context B
 retest (f + 4)         selection writes no bank, because of the missing issue in f + 1. The recycle takes bank p and QP context
-                       B. A feedback head for bank p waits in f + 4, whatever its slot, and a feedback write to any other bank in
-                       f + 4 arms its own retest instead of testing at once
+                       B. A feedback head for bank p waits in f + 4, whatever its slot, and so does a head on any other bank
+                       whose write would make a drain test, which is then made one cycle later
 =====================  ======================================================================================================
 
 A recycle therefore never waits for a port, and at most one recycle is made in a cycle.
@@ -942,9 +944,9 @@ Each retest can hold the feedback head for one cycle. With R retests on the bank
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no retest is armed and the feedback queue does not write a word that makes a drain test in s. A path bank write waits for such a cycle in which its bank is also free.
+A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no retest is armed and, once a flagged word has arrived since rst_core_n, the feedback queue is empty. A path bank write waits for such a cycle in which its bank is also free.
 Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test.
-s - r can then exceed 4 by one cycle for each such feedback write and by up to four cycles for an armed retest.
+s - r can then exceed 4 by up to four cycles for an armed retest and by the time until the feedback queue is next empty. Feedback that never lets the queue empty would hold table accesses back, and no bound on that wait has been derived for the final revision.
 
 A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is armed or made in that cycle, so none is cancelled or repeated. A flagged feedback word written later marks the path again.
 A register write of QP context B changes neither the marks nor an armed retest. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word.
