@@ -32,11 +32,18 @@ include flow/stages.mk
 include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
+include eco/final.mk
 
 # protocol models, outside CI
 .PHONY: model
 model:
 	bash scripts/run_models.sh
+
+# proof that the survivor of the control draw (mutant 100, register bridge) cannot be seen at any read point,
+# outside CI (about 11 minutes on 3 cores)
+.PHONY: formal-bridge
+formal-bridge:
+	sby -f -j 3 --prefix build/formal/reg_bridge_mutant tests/formal/reg_bridge_mutant.sby
 
 # the testbench on the RTL with mutants, through sign-off
 .PHONY: bench

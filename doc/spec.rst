@@ -357,6 +357,7 @@ Register bridge
 rqpg_reg_bridge has a register half on clk_reg and a core half on clk_core, each reset only by its own domain's synchronized reset.
 One access is in flight at a time. The register half latches the direction, address and write data and then toggles a request bit, and the core half answers with the read data in a register and a toggled answer bit.
 The fields and the read data are held stable from the toggle that announces them until the next access, so only the two toggle bits and two levels pass through synchronizers.
+The handshake relies on clk_core being the faster clock, with at least one clk_core edge in every clk_reg cycle, which the nominal 900 and 100 MHz give about nine times over. With a slower clk_core the core half can see a register reset too late and run an access whose fields have since been replaced.
 
 ===================  ===========  =================================================================================
 signal               from, to     meaning

@@ -1,0 +1,35 @@
+# Final revision: the frozen RTL, bench and reference model copied and patched for path recycling. The copy is
+# refreshed by content, so that an unchanged patch leaves every file and its date as it was.
+
+FINAL_DIR ?= build/final
+FINAL_SRC := $(FINAL_DIR)/src
+final_patches := eco/recycling_rtl.patch eco/recycling_model.patch eco/recycling_tb.patch
+
+.PHONY: final-src bench-final
+
+final-src:
+	@rm -rf $(FINAL_DIR)/patching && mkdir -p $(FINAL_DIR)/patching $(FINAL_SRC)
+	@cp -r rtl tb model $(FINAL_DIR)/patching/
+	@for patch in $(final_patches); do \
+	     patch -s -p1 -d $(FINAL_DIR)/patching --no-backup-if-mismatch -F0 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	 done
+	@rsync -rc --delete $(FINAL_DIR)/patching/ $(FINAL_SRC)/
+	@rm -rf $(FINAL_DIR)/patching
+
+# the final revision's bench through sign-off
+bench-final: final-src
+	signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench-final
+
+# The final revision is synthesized from the patched copy and built by the same stage scripts, in the same
+# outline, macro places, pin positions and power grid, into a build folder of its own.
+FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
+final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
+    WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48
+
+.PHONY: final-synth final-place
+
+final-synth: final-src
+	+$(final_make) synth
+
+final-place: final-synth
+	+$(final_make) place check-floorplan
