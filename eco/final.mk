@@ -24,7 +24,8 @@ bench-final: final-src
 # outline, macro places, pin positions and power grid, into a build folder of its own.
 FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
 final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
-    WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48
+    WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
+    SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v
 
 .PHONY: final-synth final-place
 

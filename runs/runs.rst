@@ -26,6 +26,9 @@ ECO, new-cell padding      b9d6ac4   detailed route  \-      \-      \-     \-  
 ECO, one cell rerouted     06cf88f   detailed route  \-      \-      \-     \-        1666   \-         \-                 :doc:`eco_rounds`
 ECO, fifth round           ba5880e   sign-off        -46.9   -464.4  -9.2   \-        0      11,990     \-                 :doc:`eco_rounds`
 second ECO stage           6ffb5f1   sign-off        +3.8    0       -12.7  \-        0      11,998     \-                 :doc:`eco_rounds`
+place, density 0.45        837261d   placement       +124.0  0       +0.3   \-        \-     11,190     44.07%             :doc:`clock_tree_slew`
+clock tree, slew limit     837261d   clock tree      +0.1    0       +4.4   \-        \-     \-         \-                 :doc:`clock_tree_slew`
+route, slew limit          837261d   global route    -2.2    -2.2    +4.7   0         \-     \-         \-                 :doc:`clock_tree_slew`
 =========================  ========  ==============  ======  ======  =====  ========  =====  =========  =================  =====================
 
 Placed slack uses ideal clocks with placement parasitics, 5% derates and 33 ps setup uncertainty. The clock-tree row uses placement parasitics and the route row global-route parasitics. The DRC figures of the detailed-route rows are the router's own counts: after the first pass in the first run, after the fifth pass in the second, and at the end of the seventh and last pass in the third. The third run's row gives the routed slack of sign-off (SS setup, FF hold, extracted parasitics), and its area and utilization are sign-off's figures for the routed layout, clock tree and hold buffers included, so they are not on the basis of design review R11. The first three ECO rows give the router's count after its second pass, the last before each round stopped on DRT-1231. The last two give sign-off's figures for the layouts of the two ECO stages, and their DRC count is that of sign-off's routing, drc and lvs checks, all clean.
