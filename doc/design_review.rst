@@ -74,7 +74,7 @@ Every model run gave its expected result. A check marked planned has not been wr
      - An outline sized on the synthesized netlist ignores scan replacement and taps, about 2.7 points, and puts the final revision near 48.4%.
      - medium
      - Both utilization figures are taken on the placed database after scan replacement with taps, before the clock tree, and the outline is set from that at RTL freeze.
-     - scripts/check_floorplan.tcl and scripts/check_utilization.tcl on the placed database (43.95% with NUM_PATHS = 6 in the 299.376 x 149.04 um core set from the six-path placement, final revision estimated at 46.0%); placed run of the final revision planned
+     - scripts/check_floorplan.tcl and scripts/check_utilization.tcl on the placed database (43.95% with NUM_PATHS = 6 in the 299.376 x 149.04 um core set from the six-path placement, final revision estimated at 46.0%); the final revision's placed run in the same outline, 46.41% at or under 48% (runs/final_placement.rst, commit a15e064)
    * - R12
      - 400 Gb/s cannot hold at small MTUs, because packets start on a beat (MTU 256 in IPv6 gives 307 Gb/s, MTU 512 in IPv6 369 Gb/s).
      - medium

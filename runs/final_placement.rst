@@ -1,0 +1,36 @@
+Final revision: synthesis and placement in the base outline
+===========================================================
+
+The final revision (path recycling) was built from its patches by ``make final-place THREADS=4`` at commit a15e064: the base RTL with eco/recycling_rtl.patch applied, synthesized by the same configuration, then floorplan, pins, power grid, scan replacement and placement by the base revision's scripts into build/final/rqpg. A first attempt placed the base netlist by mistake, because the base revision's netlist path reached the stage scripts through the environment; make now passes the final revision's own netlist.
+
+Results
+-------
+
+==========================================  ===============  ===============
+figure                                      base             final
+==========================================  ===============  ===============
+cells after synthesis                       68,057           73,596 (+8.1%)
+flops after synthesis                       15,089           16,618
+clock gates after synthesis                 164              420
+scan flops on chains                        15,081           16,610
+cell area, placed (um2)                     11,190           12,237
+utilization (design review R11 basis)       44.07%           46.41%
+placed setup slack at SS, ideal clocks      +124.0 ps        -9.0 ps
+placed hold slack at FF, ideal clocks       +0.3 ps          +0.3 ps
+path-select loop, cycle 1 (headroom)        +213.2 ps        +150.0 ps
+path-select loop, cycle 1 (eligibility)     +748.0 ps        +723.2 ps
+path-select loop, cycle 2                   +250.1 ps        +249.2 ps
+==========================================  ===============  ===============
+
+Both columns are the placed databases of this session's scripts (density 0.45), the base one built with 8 threads and the final one with 4. The loop figures come from a short script that reports the worst path into the cycle-2 headroom and eligibility registers and from those registers into the cycle-3 registers.
+
+The floorplan check passed on the final revision's placement: the same core and die, the same macro places and orientations, the 1,353 south and 116 east pins in order on their layers, every scan flop on a chain of one clock, and utilization at or under its ceiling of 48%.
+
+The recycling logic enters the loop only as the mark term on the eligibility registers, which keeps 723 ps of slack. Cycle 1's worst path now starts at the chosen-path register and runs through the forwarding of the previous segment's sent, 63 ps tighter than the base's worst path from the bank read data.
+
+The setup misses at placement lie on the register bridge's crossings (u_reg_bridge.answer_data to reg_rdata and request fields to core_addr, under the 1,111 ps bound of the crossing constraint) and on the write-port pins of path bank 1, 15 endpoints in all, -29.3 ps in total. Placement repairs only slew and capacitance. The clock-tree stage repairs setup, and has not been run on the final revision yet.
+
+Not run
+-------
+
+The final revision has not been taken through the clock tree, routing, ECO or sign-off. Its recycling tests on the RTL are reported with the final revision's bench.
