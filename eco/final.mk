@@ -34,3 +34,7 @@ final-synth: final-src
 
 final-place: final-synth
 	+$(final_make) place check-floorplan
+
+.PHONY: final-route-global
+final-route-global: final-place
+	+$(final_make) route_global

@@ -1,5 +1,5 @@
-Final revision: synthesis and placement in the base outline
-===========================================================
+Final revision: synthesis, placement, clock tree and global route in the base outline
+=====================================================================================
 
 The final revision (path recycling) was built from its patches by ``make final-place THREADS=4`` at commit a15e064: the base RTL with eco/recycling_rtl.patch applied, synthesized by the same configuration, then floorplan, pins, power grid, scan replacement and placement by the base revision's scripts into build/final/rqpg. A first attempt placed the base netlist by mistake, because the base revision's netlist path reached the stage scripts through the environment; make now passes the final revision's own netlist.
 
@@ -28,9 +28,30 @@ The floorplan check passed on the final revision's placement: the same core and 
 
 The recycling logic enters the loop only as the mark term on the eligibility registers, which keeps 723 ps of slack. Cycle 1's worst path now starts at the chosen-path register and runs through the forwarding of the previous segment's sent, 63 ps tighter than the base's worst path from the bank read data.
 
-The setup misses at placement lie on the register bridge's crossings (u_reg_bridge.answer_data to reg_rdata and request fields to core_addr, under the 1,111 ps bound of the crossing constraint) and on the write-port pins of path bank 1, 15 endpoints in all, -29.3 ps in total. Placement repairs only slew and capacitance. The clock-tree stage repairs setup, and has not been run on the final revision yet.
+The setup misses at placement lie on the register bridge's crossings (u_reg_bridge.answer_data to reg_rdata and request fields to core_addr, under the 1,111 ps bound of the crossing constraint) and on the write-port pins of path bank 1, 15 endpoints in all, -29.3 ps in total. Placement repairs only slew and capacitance, and the clock-tree stage repairs setup.
+
+Clock tree and global route
+---------------------------
+
+``make final-route-global THREADS=4`` then ran the base revision's clock-tree and routing stages on that placement.
+
+==========================================  ===============  ===============
+figure                                      base (8 threads) final (4 threads)
+==========================================  ===============  ===============
+clock latency at SS (ps)                    408 to 504       427 to 567
+skew at SS (ps)                             96.5             140.4
+port register offset, SS / FF (ps)          19.3 / 16.5      19.3 / 13.2
+hold buffers at the clock tree              1,766            1,901
+setup / hold after the tree (ps)            +0.1 / +4.4      +0.2 / +4.4
+hold misses at global route                 173              104
+hold buffers at global route                460              321
+setup / hold after global route (ps)        -2.2 / +4.7      -11.2 / +5.0
+global-route overflow                       0                0
+==========================================  ===============  ===============
+
+The final revision's tree is about 60 ps longer at its latest registers. It has 420 clock gates against 164, one for each slot's row of marks and of path enables, and its balancing still added 17 delay buffers in the sixth and last round, so it did not settle. The port registers stay within 19.3 ps of the mean. Setup at global route is within the 5% floor at which the routing stage starts detailed routing.
 
 Not run
 -------
 
-The final revision has not been taken through the clock tree, routing, ECO or sign-off. Its recycling tests on the RTL are reported with the final revision's bench.
+The final revision has not been routed in detail, and has had no ECO or sign-off run. Its recycling tests on the RTL are reported with the final revision's bench.
