@@ -296,6 +296,8 @@ remark_in_retest           final     slot 1 with 0x502 = 0x00000010, 0x503 = 0x0
 
 =========================  ========  ===============================================================================  ==============================================================================
 
+In retest_after_write_back, retest_other_slot, feedback_in_retest and two_recycles the outcome above holds for k of 1 and more. At k = 0 the flagged word is written before the segment reads the banks, so path 0 is recycled at once with cwnd 64, ties with path 1 and wins on rank: the packet leaves on port 0xC800, and path 0 then shows sequence 1 and sent 1 with the offsets word at 0x12. The bench accepts that outcome only in that consistent form.
+
 The values of fresh_offset assume NUM_PATHS = 8. With fewer paths the offsets word holds offset p on each path p below NUM_PATHS and the new offset is NUM_PATHS (6, port 0xD800, and 0x500 reads 0x76546210).
 
 The final revision's counterexamples give these cases: messages_early_drain and pipeline_retest_early give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_no_retest_bubble retest_other_slot, pipeline_feedback_in_retest feedback_in_retest, pipeline_test_in_retest two_recycles, pipeline_access_during_test offset_write_at_recycle and pipeline_no_retest_cancel remark_in_retest.
