@@ -1,16 +1,40 @@
 diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
---- a/model/rqpg_model_pkg.sv	2026-12-25 08:28:51.104797153 +0000
-+++ b/model/rqpg_model_pkg.sv	2026-12-25 08:36:26.670940808 +0000
-@@ -53,6 +53,8 @@
+--- a/model/rqpg_model_pkg.sv	2026-12-25 11:14:46.096244917 +0000
++++ b/model/rqpg_model_pkg.sv	2026-12-25 11:24:38.045888477 +0000
+@@ -3,6 +3,7 @@
+     import rqpg_pkg::NUM_PATHS;
+ 
+     localparam int FEEDBACK_WINDOW = 24;
++    localparam int RETEST_DELAY = 4;
+     localparam bit [31:0] ID_VALUE = 32'h52515047;
+     localparam int UDP_PORT = 4791;
+ 
+@@ -53,6 +54,9 @@
          int        path;
          bit [15:0] acked;
          bit [15:0] cwnd;
 +        bit        flag;
 +        int        id;
++        bit [31:0] prior;
      } feedback_t;
  
      typedef struct {
-@@ -80,13 +82,16 @@
+@@ -66,6 +70,14 @@
+         bit [31:0] read_value;
+     } access_t;
+ 
++    // a drain test armed by a feedback write, and the packets issued since that write
++    typedef struct {
++        int        id;
++        bit [6:0]  slot;
++        int        path;
++        int        packets;
++    } drain_test_t;
++
+     function automatic wqe_t unpack_wqe(logic [127:0] data);
+         wqe_t wqe;
+         wqe.slot = data[6:0];
+@@ -80,13 +92,16 @@
          return {wqe.rkey, wqe.va, wqe.length, wqe.write, wqe.slot};
      endfunction
  
@@ -28,18 +52,20 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          return word;
      endfunction
  
-@@ -218,6 +223,10 @@
+@@ -218,6 +233,12 @@
          int         applied;
          bit [31:0]  read_candidates [$];
  
-+        // recycling marks, and the feedback words of the recycling order applied so far (ids, ascending)
-+        bit         mark [NUM_PATHS][128];
-+        int         events_done [$];
++        // recycling marks, the feedback words of the recycling order written so far (ids, ascending), and
++        // the drain tests that those writes have armed
++        bit          mark [NUM_PATHS][128];
++        int          events_done [$];
++        drain_test_t armed [$];
 +
          function new();
              reset();
          endfunction
-@@ -226,8 +235,10 @@
+@@ -226,8 +247,10 @@
              for (int s = 0; s < 128; s++) begin
                  context_a[s] = '0;
                  context_b[s] = '0;
@@ -51,24 +77,26 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              ip_config = 16'h0040;
              src_mac = '0;
-@@ -240,6 +251,7 @@
+@@ -240,6 +263,8 @@
              end
              applied = 0;
              read_candidates.delete();
 +            events_done.delete();
++            armed.delete();
          endfunction
  
          function rqpg_model copy();
-@@ -257,6 +269,8 @@
+@@ -257,6 +282,9 @@
              other.dest_ipv6 = dest_ipv6;
              other.applied = applied;
              other.read_candidates = read_candidates;
 +            other.mark = mark;
 +            other.events_done = events_done;
++            other.armed = armed;
              return other;
          endfunction
  
-@@ -266,6 +280,13 @@
+@@ -266,6 +294,18 @@
              foreach (read_candidates[i])
                  if (other.read_candidates[i] != read_candidates[i])
                      return 0;
@@ -77,12 +105,17 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            foreach (events_done[i])
 +                if (other.events_done[i] != events_done[i])
 +                    return 0;
++            if (armed.size() != other.armed.size())
++                return 0;
++            foreach (armed[i])
++                if (other.armed[i] != armed[i])
++                    return 0;
 +            if (mark != other.mark)
 +                return 0;
              for (int s = 0; s < 128; s++) begin
                  if (context_a[s] != other.context_a[s] || context_b[s] != other.context_b[s])
                      return 0;
-@@ -351,6 +372,7 @@
+@@ -351,6 +391,7 @@
                      path_word[path][slot][63:32] = data;
                  else
                      path_word[path][slot][31:0] = data;
@@ -90,7 +123,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  return;
              end
              if (address >= 12'h600)
-@@ -410,6 +432,16 @@
+@@ -410,6 +451,16 @@
              return enables;
          endfunction
  
@@ -107,7 +140,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          function bit slot_discards(bit [6:0] slot);
              return slot_mtu(slot) == 0 || slot_enables(slot) == 0;
          endfunction
-@@ -520,6 +552,46 @@
+@@ -520,6 +571,86 @@
                  packet.push_back(crc[8 * i +: 8]);
          endfunction
  
@@ -129,19 +162,59 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            mark[path][slot] = 1'b0;
 +        endfunction
 +
-+        // a feedback word of the recycling order: acked and cwnd, the mark, and the drain test with every
-+        // packet issued before it
++        // The write of a feedback word of the recycling order: acked and cwnd, and the mark. A write to a
++        // marked path arms a drain test, which comes later in the order. The test is left out when acked and
++        // sent already differ, because sent of a marked path stays as it is and a later word arms a test of
++        // its own.
 +        function void apply_feedback(feedback_t word);
 +            int position;
++            drain_test_t test;
 +            path_word[word.path][word.slot][63:32] = {word.cwnd, word.acked};
 +            if (word.flag)
 +                mark[word.path][word.slot] = 1'b1;
-+            if (mark[word.path][word.slot] && path_word[word.path][word.slot][47:32] == path_word[word.path][word.slot][31:16])
-+                recycle(word.slot, word.path);
++            if (mark[word.path][word.slot] &&
++                path_word[word.path][word.slot][47:32] == path_word[word.path][word.slot][31:16]) begin
++                test.id = word.id;
++                test.slot = word.slot;
++                test.path = word.path;
++                test.packets = 0;
++                armed.push_back(test);
++            end
 +            position = events_done.size();
 +            while (position > 0 && events_done[position - 1] > word.id)
 +                position--;
 +            events_done.insert(position, word.id);
++        endfunction
++
++        // A test placed at once after its write is a test at the feedback write, and a later one is a retest.
++        // Either compares the acked and sent stored at its place in the order, and a recycle cancels every
++        // test still armed for its path.
++        function void drain_test(int index);
++            drain_test_t test;
++            test = armed[index];
++            armed.delete(index);
++            if (!mark[test.path][test.slot] ||
++                path_word[test.path][test.slot][47:32] != path_word[test.path][test.slot][31:16])
++                return;
++            recycle(test.slot, test.path);
++            for (int i = armed.size() - 1; i >= 0; i--)
++                if (armed[i].slot == test.slot && armed[i].path == test.path)
++                    armed.delete(i);
++        endfunction
++
++        // a retest comes before the third segment issued after its write
++        function bit retest_overdue();
++            foreach (armed[i])
++                if (armed[i].packets >= 2)
++                    return 1;
++            return 0;
++        endfunction
++
++        function bit test_armed(int id);
++            foreach (armed[i])
++                if (armed[i].id == id)
++                    return 1;
++            return 0;
 +        endfunction
 +
 +        function bit event_done(int id);
@@ -154,7 +227,16 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          // updates of a packet that has been issued on a path
          function void issue(segment_t segment, int path);
              bit [63:0] word;
-@@ -590,6 +662,8 @@
+@@ -530,6 +661,8 @@
+             word[15:0] = word[15:0] + 16'd1;
+             word[31:16] = word[31:16] + 16'(path_units(segment.bytes));
+             path_word[path][slot] = word;
++            foreach (armed[i])
++                armed[i].packets++;
+         endfunction
+ 
+     endclass
+@@ -590,6 +723,8 @@
  
          branch       states[$];
          feedback_log feedback;
@@ -163,7 +245,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          access_t     accesses[$];
          int          next_access;
          segment_t    segments[$];
-@@ -618,6 +692,8 @@
+@@ -618,6 +753,8 @@
              states.delete();
              states.push_back(start);
              feedback.events.delete();
@@ -172,7 +254,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              accesses.delete();
              next_access = 0;
              segments.delete();
-@@ -663,14 +739,138 @@
+@@ -663,14 +800,198 @@
  
          // feedback
  
@@ -199,6 +281,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            foreach (feedback.events[i]) begin
 +                if (feedback.events[i].slot == slot && feedback.events[i].path == path) begin
 +                    feedback.events[i].id = next_event++;
++                    feedback.events[i].prior = latest_value(slot, path);
 +                    marking.push_back(feedback.events[i]);
 +                end else begin
 +                    kept.push_back(feedback.events[i]);
@@ -206,7 +289,52 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            end
 +            feedback.events = kept;
 +            word.id = next_event++;
++            word.prior = latest_value(slot, path);
 +            marking.push_back(word);
++        endfunction
++
++        // acked and cwnd after the last word of the recycling order for a path, or as stored before it
++        function bit [31:0] latest_value(bit [6:0] slot, int path);
++            for (int i = marking.size() - 1; i >= 0; i--)
++                if (marking[i].slot == slot && marking[i].path == path)
++                    return {marking[i].cwnd, marking[i].acked};
++            return model().path_word[path][slot][63:32];
++        endfunction
++
++        // a register write of acked and cwnd placed after the words of the recycling order in this state
++        function bit written_since_marking(rqpg_model m, bit [6:0] slot, int path);
++            bit found;
++            bit [31:0] value;
++            found = 0;
++            foreach (marking[i])
++                if (marking[i].slot == slot && marking[i].path == path) begin
++                    if (!found)
++                        value = marking[i].prior;
++                    found = 1;
++                    if (m.event_done(marking[i].id))
++                        value = {marking[i].cwnd, marking[i].acked};
++                end
++            return found && m.path_word[path][slot][63:32] != value;
++        endfunction
++
++        // A word of the recycling order can be seen from its arrival before the answer until the next word
++        // of its path is written, and the value before it until it is written itself.
++        function void marking_candidates(bit [6:0] slot, int path, longint low, longint high,
++                                         ref bit [31:0] values[$]);
++            int previous;
++            previous = -1;
++            values.delete();
++            foreach (marking[i]) begin
++                if (marking[i].slot != slot || marking[i].path != path)
++                    continue;
++                if (previous < 0 && marking[i].cycle + FEEDBACK_WINDOW > low)
++                    values.push_back(marking[i].prior);
++                if (previous >= 0 && marking[previous].cycle < high && marking[i].cycle + FEEDBACK_WINDOW > low)
++                    values.push_back({marking[previous].cwnd, marking[previous].acked});
++                previous = i;
++            end
++            if (previous >= 0 && marking[previous].cycle < high)
++                values.push_back({marking[previous].cwnd, marking[previous].acked});
 +        endfunction
 +
 +        // a path that some admissible state has marked or that has a word of the recycling order waiting
@@ -214,9 +342,13 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            foreach (marking[i])
 +                if (marking[i].slot == slot && marking[i].path == path)
 +                    return 1;
-+            foreach (states[i])
++            foreach (states[i]) begin
 +                if (states[i].model.mark[path][slot])
 +                    return 1;
++                foreach (states[i].model.armed[k])
++                    if (states[i].model.armed[k].slot == slot && states[i].model.armed[k].path == path)
++                        return 1;
++            end
 +            return 0;
 +        endfunction
 +
@@ -269,12 +401,19 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                        next.apply_feedback(marking[i]);
 +                        work.push_back(next);
 +                    end
++                foreach (m.armed[i]) begin
++                    next = m.copy();
++                    next.drain_test(i);
++                    work.push_back(next);
++                end
 +            end
 +        endfunction
 +
 +        // an access comes after every word written before its request and before every word that arrived after
 +        // its answer
 +        function bit access_in_order(rqpg_model m, int position);
++            if (m.armed.size() != 0)
++                return 0;
 +            if (!events_complete(m, accesses[position].request_cycle))
 +                return 0;
 +            if (accesses[position].acked)
@@ -284,11 +423,14 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            return 1;
 +        endfunction
 +
-+        // a word written into the banks before the given cycle is in every state
++        // a word written into the banks before the given cycle is in every state, and so is its drain test
 +        function bit events_complete(rqpg_model m, longint limit);
-+            foreach (marking[i])
++            foreach (marking[i]) begin
 +                if (marking[i].cycle + FEEDBACK_WINDOW <= limit && !m.event_done(marking[i].id))
 +                    return 0;
++                if (marking[i].cycle + FEEDBACK_WINDOW + RETEST_DELAY <= limit && m.test_armed(marking[i].id))
++                    return 0;
++            end
 +            return 1;
 +        endfunction
 +
@@ -298,7 +440,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            while (marking.size() != 0) begin
 +                everywhere = 1;
 +                foreach (states[i])
-+                    if (!states[i].model.event_done(marking[0].id))
++                    if (!states[i].model.event_done(marking[0].id) || states[i].model.test_armed(marking[0].id))
 +                        everywhere = 0;
 +                if (!everywhere)
 +                    break;
@@ -313,7 +455,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
          function void commit_feedback(longint now);
-@@ -696,7 +896,8 @@
+@@ -696,7 +1017,8 @@
              int mtu;
              m = model();
              foreach (states[i])
@@ -323,7 +465,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      error = $sformatf("bench: context B of slot %0d is ambiguous when its WQE is taken", wqe.slot);
              if (m.slot_discards(wqe.slot))
                  return 1;
-@@ -752,6 +953,10 @@
+@@ -752,6 +1074,10 @@
                  path = (access.address - ADDR_PATH) >> 8;
                  if (path < NUM_PATHS && feedback.pending_for(access.address[7:1], path))
                      error = $sformatf("bench: register write to 0x%03h meets feedback in flight", access.address);
@@ -334,7 +476,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              m.write_register(access.address, access.data);
              m.applied = access.id + 1;
-@@ -767,6 +972,8 @@
+@@ -767,6 +1093,8 @@
                  position = access_position(m.applied);
                  if (accesses[position].write || accesses[position].request_cycle >= cycle)
                      return;
@@ -343,18 +485,21 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  value = m.read_register(accesses[position].address);
                  if (!accesses[position].acked) begin
                      known = 0;
-@@ -830,6 +1037,10 @@
+@@ -829,7 +1157,12 @@
+                 if (path >= NUM_PATHS) begin
                      good = value == 0;
                  end else begin
-                     feedback.candidates(slot, path, states[i].model.path_word[path][slot][63:32], low, high, values);
-+                    foreach (marking[k])
-+                        if (marking[k].slot == slot && marking[k].path == path && marking[k].cycle < high &&
-+                            !states[i].model.event_done(marking[k].id))
-+                            values.push_back({marking[k].cwnd, marking[k].acked});
+-                    feedback.candidates(slot, path, states[i].model.path_word[path][slot][63:32], low, high, values);
++                    marking_candidates(slot, path, low, high, values);
++                    if (written_since_marking(states[i].model, slot, path))
++                        values.delete();
++                    if (values.size() == 0)
++                        feedback.candidates(slot, path, states[i].model.path_word[path][slot][63:32], low, high,
++                                            values);
                      good = 0;
                      foreach (values[v])
                          if (values[v] == value)
-@@ -851,19 +1062,35 @@
+@@ -851,19 +1184,35 @@
          // apply every answered access to every state; only when nothing is inside the block
          function bit settle(longint now);
              branch kept[$];
@@ -400,7 +545,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              if (kept.size() == 0) begin
                  error = "a register read disagrees with every admissible order of accesses and packets";
-@@ -878,6 +1105,7 @@
+@@ -878,6 +1227,7 @@
              drop_finished_accesses();
              commit_feedback(now);
              remove_duplicates();
@@ -408,7 +553,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              return 1;
          endfunction
  
-@@ -912,7 +1140,7 @@
+@@ -912,7 +1262,7 @@
              int room;
              bit wins;
              slot = segment.wqe.slot;
@@ -417,7 +562,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              paths.delete();
              for (int p = 0; p < NUM_PATHS; p++) begin
                  if (!enables[p])
-@@ -957,6 +1185,7 @@
+@@ -957,6 +1307,7 @@
              int udp;
              bit [15:0] port;
              bit must;
@@ -425,14 +570,14 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
  
              if (segments.size() == 0) begin
                  error = "a packet left the block with no WQE to carry it";
-@@ -970,6 +1199,15 @@
+@@ -970,6 +1321,15 @@
  
              foreach (states[i]) begin
                  m = states[i].model;
 +                if (marking.size() != 0) begin
 +                    expand(m.copy(), cycle, 1'b0, reached);
 +                    foreach (reached[r])
-+                        if (events_complete(reached[r], segment.wqe_cycle)) begin
++                        if (events_complete(reached[r], segment.wqe_cycle) && !reached[r].retest_overdue()) begin
 +                            child = new(reached[r]);
 +                            children.push_back(child);
 +                        end
@@ -441,7 +586,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  if (m.applied == next_access) begin
                      children.push_back(states[i]);
                      continue;
-@@ -1039,6 +1277,7 @@
+@@ -1039,6 +1399,7 @@
              end
              states = next;
              remove_duplicates();
