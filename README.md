@@ -5,46 +5,53 @@ It cuts work queue elements into RoCEv2 packets, gives each packet the next PSN 
 It is one flat block in the ASAP7 kit with clk_core at 900 MHz, about 68,000 cells and 12 macros (NUM_PATHS = 6).
 The specification is in doc/ (reStructuredText), starting at doc/index.rst, and the ports and registers are in doc/interface.rst.
 
-![routed layout](runs/routed.png)
+![floorplan](runs/floorplan.png)
 
-The block is not signed off. The full-size design has been placed, given its clock tree, routed, filled and streamed to GDS (runs/route_third.rst). Two ECO stages on that routed database (make eco, then make eco-timing) have repaired it and routed it again to a clean database and GDS, build/rqpg/eco_timing.odb and eco_timing.gds (runs/eco_rounds.rst). A full `signoff run -D layout=eco_timing` judged that layout in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean, and 25 checks pass. Three stay open and stand in signoff/pending: hold misses by 12.7 ps at two SRAM write-data pins at FF, 54 CSR register clock pins reach up to 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. RTL freeze is declared at commit a17e284 (runs/rtl_freeze.rst).
+The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The routed layout of commit 837261d is in runs/routed.png.
 
-The routing scripts are those of 40c5cdd (again since commit ae0007a). A placement at a density of 0.45 spreads the logic and leaves far fewer hold misses, but it places at 44.07% on the basis of design review R11, over the 44% of the outline, so it is not taken (runs/placement_density.rst).
+The block is not signed off. Two layouts stand:
+
+* The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. Those rows stand in signoff/pending.
+* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). Its clock-slew check still finds 74 tree pins over 64 ps at TT, most of them inputs of buffers on long upper nets of the tree. Sign-off has not judged it. The ECO stages (make eco, make eco-timing) were written for the layout of 6ffb5f1 and have not been run on this one.
+
+The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48% (runs/final_placement.rst). It has not been routed in detail.
 
 ## Targets and results
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1.111 ns | +118.3 ps, placed, ideal clocks | runs/placement.rst | fb31d09 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +0.2 ps, placed, ideal clocks | runs/placement.rst | fb31d09 |
-| setup and hold after the clock tree | slack >= 0 | +3.0 ps setup, +4.2 ps hold in func; +857.9 ps and +0.7 ps in shift (placement parasitics) | runs/scan_order.rst | 892c129 |
-| setup and hold after global routing | slack >= 0 | +0.9 ps setup; hold -93.2 ps with 1,643 endpoints (global-route parasitics, left to the ECO stage) | runs/route_third.rst | 40c5cdd |
-| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | setup +3.8 ps at SS in func; hold -12.7 ps at FF (2 endpoints at SRAM write-data pins, typical-only SRAM view); open | runs/eco_rounds.rst, runs/signoff.csv | 6ffb5f1 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 55.4 ps at SS, second ECO stage's layout, sign-off's clocks check (50.6 ps at SS in the routed layout of 40c5cdd) | runs/eco_rounds.rst | 6ffb5f1 |
-| path-select loop (design review R9) | within the period | +228.1 ps (cycle 1), +412.4 ps (cycle 2), placed | runs/placement.rst | a17e284 |
+| clk_core setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1.111 ns | +124.0 ps, placed at density 0.45, ideal clocks | runs/clock_tree_slew.rst | 837261d |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +0.3 ps, placed, ideal clocks | runs/clock_tree_slew.rst | 837261d |
+| setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
+| setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
+| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | setup +3.8 ps at SS in func; hold -12.7 ps at FF (2 endpoints at SRAM write-data pins, typical-only SRAM view); open. The layout of 837261d before any ECO reads +4.4 ps setup and -16.0 ps hold on the routing stage's own extraction | runs/eco_rounds.rst, runs/signoff.csv, runs/route_fourth.rst | 6ffb5f1, 837261d |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 19.3 ps at SS after the new tree (placement parasitics); 55.4 ps at SS on the routed layout of 6ffb5f1, sign-off's clocks check | runs/clock_tree_slew.rst, runs/eco_rounds.rst | 837261d, 6ffb5f1 |
+| path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
 | payload rate at MTU 1024 | 400 Gb/s | 416.04 Gb/s | bench, +test=small_mtu | 808020a |
 | latency, idle block | 10 cycles from path selection | 12 cycles from the WQE transfer, of which 9 from path selection | bench, +test=lengths | 808020a |
-| size | about 46,000 cells | 68,057 cells at NUM_PATHS = 6 (open, see runs/synthesis_trial.rst) | synthesis | a17e284 |
-| utilization, base revision | 44% sets the outline | 43.95% in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2) | runs/rtl_freeze.rst | 892c129 |
-| utilization, final revision | at most 48% | about 46.0%, estimated from the base revision with 8% more logic and no new macro | runs/rtl_freeze.rst | 892c129 |
-| SLVT share | at most 32% of cells | 4.12%, second ECO stage's layout | runs/eco_rounds.rst | 6ffb5f1 |
-| static IR drop | 3% per rail | 1.89% VDD, second ECO stage's layout, sign-off's ir with the bumps as sources and workload activity (1.86% VDD and 0.65% VSS in the routed layout of 40c5cdd) | runs/eco_rounds.rst | 6ffb5f1 |
-| power | reported | 70.75 mW at TT on the workload, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10), second ECO stage's layout | runs/eco_rounds.rst | 6ffb5f1 |
-| routing | no violation, signals M1 to M7, M8 and M9 power only | global route on M2 to M7 with no overflow; both ECO stages' detailed routes ended clean after seven passes, and sign-off's routing, drc and lvs checks find nothing on the second one's layout | runs/eco_rounds.rst | 6ffb5f1 |
-| clock slew | at most 60 ps at each clock pin | 93.5 ps at TT, 54 CSR register clock pins, second ECO stage's layout; open | runs/eco_rounds.rst | 6ffb5f1 |
-| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the second ECO stage's netlist, pass | runs/eco_rounds.rst | 6ffb5f1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 | make bench | 2124d42 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the second ECO stage's layout: 25 checks pass, clocks and electrical are open, and slack fails on the hold misses and on the setup row left in signoff/pending (removed since) | runs/eco_rounds.rst, runs/signoff.csv | 6ffb5f1 |
+| size | about 46,000 cells (the customer's estimate) | 68,057 cells at NUM_PATHS = 6, against the corrected plan of about 68,000 cells (architecture, Targets), which the size limit doubles to 136,000; the final revision 73,596 cells (+8.1%) | runs/synthesis_trial.rst, runs/final_placement.rst | a17e284, a15e064 |
+| utilization, base revision | 44% set the outline at RTL freeze | 43.95% at freeze in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2); 44.07% at density 0.45 in the same outline, reported on the design review R11 basis | runs/rtl_freeze.rst, runs/clock_tree_slew.rst | 892c129, 837261d |
+| utilization, final revision | at most 48% | 46.41%, placed in the base outline | runs/final_placement.rst | a15e064 |
+| die area | at most 46,575 um2 | 46,575 um2 (303.696 x 153.36 um), held by the floorplan check | runs/rtl_freeze.rst | 892c129 |
+| SLVT share | at most 32% of cells | 4.12%, layout of 6ffb5f1 | runs/eco_rounds.rst | 6ffb5f1 |
+| static IR drop | 3% per rail | 1.89% VDD and 0.64% VSS, layout of 6ffb5f1, sign-off's ir with the bumps as sources and workload activity | runs/eco_rounds.rst | 6ffb5f1 |
+| power | reported | 70.75 mW at TT on the workload, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10), layout of 6ffb5f1 | runs/eco_rounds.rst | 6ffb5f1 |
+| routing | no violation, signals M1 to M7, M8 and M9 power only | the ECO stages' detailed routes ended clean, and sign-off's routing, drc and lvs checks find nothing on the layout of 6ffb5f1; the layout of 837261d has 3 spacing violations against the rails after seven passes, before any ECO | runs/eco_rounds.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
+| clock slew | at most 60 ps at each clock pin (TT) | 93.5 ps at TT, 54 CSR register clock pins, layout of 6ffb5f1; the new tree is built to 64 ps at SS (51.2 ps on placement parasitics at every clock net); routed, make check-clock-slew finds 74 of 45,230 tree pins over 64 ps at TT (worst 146.1 ps at the input of a split buffer, register clock pins at most 67.8 ps); open | runs/eco_rounds.rst, runs/clock_tree_slew.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
+| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the netlist of 6ffb5f1, pass | runs/eco_rounds.rst | 6ffb5f1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling; every recycling run fails on the base RTL | signoff run signoff/rqpg_final.toml --only design,bench (make bench-final: coverage passes, mutants 23 of 30 against 26, in signoff/pending) | cd56d81 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the layout of 6ffb5f1: 25 checks pass, clocks and electrical are open, and slack fails on the hold misses | runs/eco_rounds.rst, runs/signoff.csv | 6ffb5f1 |
 
-signoff/pending lists every check that failed in the full sign-off run of the second ECO stage's layout, with its figure, and the planned cell count of the locked limits. With those rows the same run ends SIGNOFF OPEN, which is not a sign-off. The rows hold for `signoff run -D layout=eco_timing`; the layout of 40c5cdd (the default, layout=final) still has the router violations, shorts and DRC markers of runs/route_third.rst.
+signoff/pending lists every check that failed in the full sign-off run of the layout of 6ffb5f1, with its figure. With those rows the same run ends SIGNOFF OPEN, which is not a sign-off. The rows hold for `signoff run -D layout=eco_timing` on that layout.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model), the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars, constraints for func and shift, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement with setup and hold met at ideal clocks, the clock tree with setup and hold met in both modes and the scan chains stitched along it (2,393 hold buffers instead of 12,896), global routing with no overflow, RTL freeze and the outline, detailed routing with no violation (after the ECO stages), fill and the GDS, setup after extraction, the hand-off views written from the second ECO stage's database (make views-files ECO=1), and full sign-off runs in both modes at every corner, in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass on the second ECO stage's layout. Design review R10 is covered there; R11's base-revision figure is in runs/rtl_freeze.rst, and its final-revision run is still to come.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, the hand-off views (make views-files ECO=1), and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, and its placement, clock tree and global route in the base outline at 46.41%.
 
-Open: the cell count against the estimate; hold at two SRAM write-data pins (-12.7 ps); the clock slew of 54 CSR register clock pins, which comes from a clock tree that gives each CSR gated clock its own small tree with long leaf nets; the slew at 15 delay buffers on one long header-builder clock net; detailed routing that takes 3.5 hours for seven passes, and 1.3 to 1.6 hours in each ECO stage; and the final revision (path recycling). The survivor of the control draw (mutant 100, register bridge) is judged unobservable at the ports within the interface specification and is not proved.
+Open: an ECO stage for the layout of 837261d (3 spacing violations, hold -16.0 ps, the clock slew of the tree's upper nets), since the existing ECO stages were written for the layout of 6ffb5f1; the clock-tree stage's slew repair, which leaves the port net out and leaves one long net above the buffers it adds; a `make signoff` from a clean checkout in one go, which has never been run; the clock slew, hold and electrical rows of signoff/pending, which the new clock tree addresses but no sign-off run has judged yet; the final revision's detailed route, ECO, sign-off and views, and its mutants bar (23 of 30, because twelve runs leave out ten base runs and the recycling runs mark only two slots). DRT-1231 at the scan enable pins of SDFHx1 in ECO routing was not traced beyond its likely cause (the pin is a 1 um M2 shape on the first M2 track of its row, so the router's access to it depends on the wires around it).
 
 ## Tools
 
@@ -70,10 +77,14 @@ Other targets:
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the hand-off views in build/rqpg/views (ECO=1 takes the layout through both ECO stages and writes them from eco_timing.odb): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF and the SDC of each mode |
-| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; the stage stamps include the thread count (THREADS), whose default of 8 built the layout in runs/route_third.rst; any other count, on this or any target that reads the layout (make views-files too), builds the clock tree and the routing again |
+| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; the stage stamps include the thread count (THREADS), whose default of 8 built the layout in runs/route_fourth.rst; any other count, on this or any target that reads the layout (make views-files too), builds the clock tree and the routing again |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
-| make model | the Murphi models of the messages and the selection pipeline |
+| make model | the Murphi models of the messages and the selection pipeline, base and final revision |
+| make final-src, make final-synth, make final-place, make final-route-global | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg |
+| make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
+| make formal-bridge | the proof that mutant 100 of the register bridge cannot be seen where the core fields are read (SymbiYosys, abc pdr, about 11 minutes) |
+| make floorplan-picture | the README's floorplan picture of the placed database |
 
 build/ holds every product and is not committed.
