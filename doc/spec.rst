@@ -998,5 +998,5 @@ packet rate with a closed-window slot beside an open one  test=windows       450
 latency of a zero-length WQE into an idle block (cycles)  test=lengths       12           13
 ========================================================  =================  ===========  ==========
 
-No clock tree, routing, gate-level simulation with timing, sign-off timing, or sign-off power and IR analysis has been run yet.
-The macro read time, the macro power and the placed timing with ideal clocks are estimates until those runs replace them.
+The table covers runs on the RTL and the first placements. The clock tree, routing, ECO stages and sign-off runs that followed, and the final revision's runs, are recorded in runs/ with their figures.
+The macro read time and the macro power rest on typical-only SRAM views and stay estimates.
