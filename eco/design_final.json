@@ -59,14 +59,14 @@
     "plusargs": [
       "+test=packet_rate +seed=1",
       "+test=workload +seed=2",
-      "+test=fresh_offset +seed=13",
-      "+test=recycle_under_selection +seed=14",
-      "+test=retest_after_write_back +seed=15",
-      "+test=reassign_recycling_slot +seed=16",
-      "+test=flag_merge +seed=17",
-      "+test=units_drain +seed=18",
-      "+test=recycle_all_paths +seed=19",
-      "+test=recycle_back_to_back +seed=20",
+      "+test=fresh_offset+table_access +seed=13",
+      "+test=recycle_under_selection+reset_alone +seed=14",
+      "+test=retest_after_write_back+feedback_overrun+feedback_peak +seed=15",
+      "+test=reassign_recycling_slot+lengths +seed=16",
+      "+test=flag_merge+reset_sweep +seed=17",
+      "+test=units_drain+windows+small_mtu +seed=18",
+      "+test=recycle_all_paths+random +seed=19",
+      "+test=recycle_back_to_back+max_length +seed=20",
       "+test=recycle_feedback_peak +seed=21",
       "+test=retest_cases +seed=22"
     ]
