@@ -50,7 +50,32 @@ scripts/check_clock_slew.tcl (``make check-clock-slew`` with the stage's extract
 
 Most pins over the limit are inputs of tree buffers on long upper-level nets, not register clock pins: clkbuf_0_clk_core/A on the net from the clk_core port (82.7 ps at TT), which the repair leaves out because a port drives it, leaf buffers of the register tree and of the header builder's entry gates (up to 92.7 ps at TT), the macro clock pin of one staging SRAM (76.9 ps) and two register clock pins (67.8 and 67.0 ps). The worst pin, clock_split10028/A at 146.1 ps at TT, is the input of a buffer that the slew repair put in front of a group of loads. The repair shortens the nets below such buffers, but the net above them still spans the old loads, and at placement its estimate stayed under 51.2 ps. The placement estimate therefore does not bound the routed slew of the tree's upper nets.
 
+Sign-off's partial run
+----------------------
+
+``signoff run signoff/rqpg.toml --only parasitics,slack,clocks -D layout=final --out build/signoff/s10_final`` then judged this layout with its own extraction, in both modes at SS, TT and FF:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 332 s
+    OPEN  slack        36 of 42 items passed, 333 s
+            fail hold/func/SS: -0.022466 ns (at least 0), scan_in[2] to u_wqe_intake.g_entry[2].word[89]$_DFF_P_/SI; 1 of 32543 endpoints miss
+            fail hold/func/FF: -0.014321 ns (at least 0), scan_in[2] to u_wqe_intake.g_entry[2].word[89]$_DFF_P_/SI; 90 of 32543 endpoints miss, by 0.4062 ns in all
+    OPEN  clocks       14 of 16 items passed, 933 s
+            fail slew/func/TT: 67.832 ps (at most 60), u_packet_out.skid_data[271]$_DFF_P_/CLK; 2 of 15093 pins over
+
+==========================================  ======================  ======================
+figure (sign-off)                           6ffb5f1, after two ECO  837261d, before any ECO
+==========================================  ======================  ======================
+setup at SS                                 +3.8 ps                 +4.4 ps
+hold, worst                                 -12.7 ps, 2 endpoints   -22.5 ps at SS, 1; -14.3 ps at FF, 90
+register clock pins over 60 ps at TT        54 (93.5 ps)            2 (67.8 ps)
+port registers from their mean at SS        55.4 ps                 40.6 ps
+==========================================  ======================  ======================
+
+The same hold miss at SS and TT comes from the scan input port (scan_in[2], which the sign-off configuration times in func mode with a zero minimum input delay) into a scan flop of the WQE intake. Sign-off's clock check counts register and macro clock pins (15,093), where the project's check also reads every buffer and gate pin of the tree (45,230).
+
 Not done
 --------
 
-Sign-off has not judged this layout, and no ECO stage has run on it: make eco and make eco-timing were written for the layout of 6ffb5f1 and would need their lists of nets and cells written again. The hold miss of -16.0 ps and the three spacing violations are left for an ECO stage on this database, and the clock slew misses above for the clock-tree stage (the port net, and a tree above the split buffers instead of one net) and for the ECO stage on extracted parasitics.
+The full sign-off has not judged this layout, and no ECO stage has run on it: make eco and make eco-timing were written for the layout of 6ffb5f1 and would need their lists of nets and cells written again. The hold miss of -16.0 ps and the three spacing violations are left for an ECO stage on this database, and the clock slew misses above for the clock-tree stage (the port net, and a tree above the split buffers instead of one net) and for the ECO stage on extracted parasitics.

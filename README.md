@@ -12,7 +12,7 @@ The picture shows the placed database of commit 837261d: the twelve macros in gr
 The block is not signed off. Two layouts stand:
 
 * The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. Those rows stand in signoff/pending.
-* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). Its clock-slew check still finds 74 tree pins over 64 ps at TT, most of them inputs of buffers on long upper nets of the tree. Sign-off has not judged it. The ECO stages (make eco, make eco-timing) were written for the layout of 6ffb5f1 and have not been run on this one.
+* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. The ECO stages (make eco, make eco-timing) were written for the layout of 6ffb5f1 and have not been run on this one.
 
 The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48% (runs/final_placement.rst). It has not been routed in detail.
 
@@ -24,8 +24,8 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | hold at FF, 8 ps uncertainty | slack >= 0 | +0.3 ps, placed, ideal clocks | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
-| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | setup +3.8 ps at SS in func; hold -12.7 ps at FF (2 endpoints at SRAM write-data pins, typical-only SRAM view); open. The layout of 837261d before any ECO reads +4.4 ps setup and -16.0 ps hold on the routing stage's own extraction | runs/eco_rounds.rst, runs/signoff.csv, runs/route_fourth.rst | 6ffb5f1, 837261d |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 19.3 ps at SS after the new tree (placement parasitics); 55.4 ps at SS on the routed layout of 6ffb5f1, sign-off's clocks check | runs/clock_tree_slew.rst, runs/eco_rounds.rst | 837261d, 6ffb5f1 |
+| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | setup +3.8 ps at SS in func; hold -12.7 ps at FF (2 endpoints at SRAM write-data pins, typical-only SRAM view); open. The layout of 837261d before any ECO: +4.4 ps setup, hold -22.5 ps (1 endpoint at SS) and -14.3 ps (90 endpoints at FF), sign-off's slack check | runs/eco_rounds.rst, runs/signoff.csv, runs/route_fourth.rst | 6ffb5f1, 837261d |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 40.6 ps at SS, 32.2 ps at TT, 27.9 ps at FF on the routed layout of 837261d, sign-off's clocks check (55.4 ps at SS on the layout of 6ffb5f1) | runs/route_fourth.rst, runs/eco_rounds.rst | 837261d, 6ffb5f1 |
 | path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
@@ -39,7 +39,7 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | static IR drop | 3% per rail | 1.89% VDD and 0.64% VSS, layout of 6ffb5f1, sign-off's ir with the bumps as sources and workload activity | runs/eco_rounds.rst | 6ffb5f1 |
 | power | reported | 70.75 mW at TT on the workload, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10), layout of 6ffb5f1 | runs/eco_rounds.rst | 6ffb5f1 |
 | routing | no violation, signals M1 to M7, M8 and M9 power only | the ECO stages' detailed routes ended clean, and sign-off's routing, drc and lvs checks find nothing on the layout of 6ffb5f1; the layout of 837261d has 3 spacing violations against the rails after seven passes, before any ECO | runs/eco_rounds.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
-| clock slew | at most 60 ps at each clock pin (TT) | 93.5 ps at TT, 54 CSR register clock pins, layout of 6ffb5f1; the new tree is built to 64 ps at SS (51.2 ps on placement parasitics at every clock net); routed, make check-clock-slew finds 74 of 45,230 tree pins over 64 ps at TT (worst 146.1 ps at the input of a split buffer, register clock pins at most 67.8 ps); open | runs/eco_rounds.rst, runs/clock_tree_slew.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
+| clock slew | at most 60 ps at each clock pin (TT) | 93.5 ps at TT, 54 CSR register clock pins, layout of 6ffb5f1; the new tree is built to 64 ps at SS (51.2 ps on placement parasitics at every clock net); routed, sign-off's clocks check finds 2 of 15,093 register clock pins over 60 ps at TT (67.8 ps), and make check-clock-slew 74 of 45,230 tree pins over 64 ps at TT (worst 146.1 ps at the input of a split buffer); open | runs/eco_rounds.rst, runs/clock_tree_slew.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the netlist of 6ffb5f1, pass | runs/eco_rounds.rst | 6ffb5f1 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling; every recycling run fails on the base RTL | signoff run signoff/rqpg_final.toml --only design,bench (make bench-final: coverage passes, mutants 23 of 30 against 26, in signoff/pending) | cd56d81 |
