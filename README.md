@@ -42,7 +42,7 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | clock slew | at most 60 ps at each clock pin (TT) | 93.5 ps at TT, 54 CSR register clock pins, layout of 6ffb5f1; the new tree is built to 64 ps at SS (51.2 ps on placement parasitics at every clock net); routed, sign-off's clocks check finds 2 of 15,093 register clock pins over 60 ps at TT (67.8 ps), and make check-clock-slew 74 of 45,230 tree pins over 64 ps at TT (worst 146.1 ps at the input of a split buffer); open | runs/eco_rounds.rst, runs/clock_tree_slew.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the netlist of 6ffb5f1, pass | runs/eco_rounds.rst | 6ffb5f1 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling; every recycling run fails on the base RTL | signoff run signoff/rqpg_final.toml --only design,bench (make bench-final: coverage passes, mutants 23 of 30 against 26, in signoff/pending) | cd56d81 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling; every recycling run fails on the base RTL | signoff run signoff/rqpg_final.toml --only design,bench ; make bench-final: lines 100%, branches 98.9%, mutants 28 of 30 and 15 of 20 in control logic | e882970 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on the layout of 6ffb5f1: 25 checks pass, clocks and electrical are open, and slack fails on the hold misses | runs/eco_rounds.rst, runs/signoff.csv | 6ffb5f1 |
 
 signoff/pending lists every check that failed in the full sign-off run of the layout of 6ffb5f1, with its figure. With those rows the same run ends SIGNOFF OPEN, which is not a sign-off. The rows hold for `signoff run -D layout=eco_timing` on that layout.
@@ -51,7 +51,7 @@ signoff/pending lists every check that failed in the full sign-off run of the la
 
 Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, the hand-off views (make views-files ECO=1), and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, and its placement, clock tree and global route in the base outline at 46.41%.
 
-Open: an ECO stage for the layout of 837261d (3 spacing violations, hold -16.0 ps, the clock slew of the tree's upper nets), since the existing ECO stages were written for the layout of 6ffb5f1; the clock-tree stage's slew repair, which leaves the port net out and leaves one long net above the buffers it adds; a `make signoff` from a clean checkout in one go, which has never been run; the clock slew, hold and electrical rows of signoff/pending, which the new clock tree addresses but no sign-off run has judged yet; the final revision's detailed route, ECO, sign-off and views, and its mutants bar (23 of 30, because twelve runs leave out ten base runs and the recycling runs mark only two slots). DRT-1231 at the scan enable pins of SDFHx1 in ECO routing was not traced beyond its likely cause (the pin is a 1 um M2 shape on the first M2 track of its row, so the router's access to it depends on the wires around it).
+Open: an ECO stage for the layout of 837261d (3 spacing violations, hold -16.0 ps, the clock slew of the tree's upper nets), since the existing ECO stages were written for the layout of 6ffb5f1; the clock-tree stage's slew repair, which leaves the port net out and leaves one long net above the buffers it adds; a `make signoff` from a clean checkout in one go, which has never been run; the clock slew, hold and electrical rows of signoff/pending, which the new clock tree addresses but no sign-off run has judged yet; the final revision's detailed route, ECO, sign-off and views. The final bench has no random recycling run yet: the mark rows of slots that the directed runs do not use leave mutants 98, 101 and 102 alive, which ports can reach. DRT-1231 at the scan enable pins of SDFHx1 in ECO routing was not traced beyond its likely cause (the pin is a 1 um M2 shape on the first M2 track of its row, so the router's access to it depends on the wires around it).
 
 ## Tools
 
