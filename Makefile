@@ -15,8 +15,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth check-constraints clean-synth
 
+# Synthesis runs again only when the content of its inputs changes, since the flow's own rule goes by dates and a
+# fresh checkout dates every file anew. The stamp holds the hashes of the RTL, the settings and the constraints.
+RTL_DIR ?= rtl
+synth_inputs = flow/config.mk $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/rqpg_func.sdc constraints/rqpg_common.sdc
+
 synth:
-	$(ORFS) synth
+	@mkdir -p $(WORK_HOME)
+	@{ sha256sum $(synth_inputs); echo "dont_use $(DONT_USE_CELLS) cores $(NUM_CORES)"; } \
+	    > $(WORK_HOME)/synth.inputs.new
+	@if [ -f $(RESULTS)/1_2_yosys.v ] && cmp -s $(WORK_HOME)/synth.inputs.new $(WORK_HOME)/synth.inputs; then \
+	     rm $(WORK_HOME)/synth.inputs.new; echo "synthesis inputs unchanged, $(RESULTS)/1_2_yosys.v kept"; \
+	 else \
+	     $(ORFS) clean_synth && $(ORFS) synth && mv $(WORK_HOME)/synth.inputs.new $(WORK_HOME)/synth.inputs; \
+	 fi
 
 check-constraints: synth
 	for mode in func shift; do \

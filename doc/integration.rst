@@ -81,7 +81,16 @@ scan_out    16     chain outputs
 
 The block has two modes, functional (scan_en low) and scan shift (scan_en high, both clocks at 100 MHz).
 Every flop but the synchronizer and reset-synchronizer flops is on a chain, and each chain is on one clock.
-The chain lengths and order are reported by the scan insertion of the block's flow.
+The chains are stitched again along the clock tree once it is built, so their order is that of the routed netlist, and their lengths are those of the clock-tree stage of each revision:
+
+========  =========  ======================  ======================
+chain     clock      flops, base revision    flops, final revision
+========  =========  ======================  ======================
+0         clk_reg    84                      84
+1 to 15   clk_core   996 to 1,008            1,096 to 1,108
+========  =========  ======================  ======================
+
+One load of the longest chain takes 1,108 shift cycles, about 11.1 us at 100 MHz.
 scan_en must be low in functional operation.
 
 Pins
@@ -109,6 +118,9 @@ Every site of the array over the block carries supply, because the block has no 
 The chip must place the block on its bump grid accordingly. A rotation by 180 degrees keeps the rail of every bump, but a mirror in either axis swaps the rails, and the chip's array must then be shifted by one pitch.
 The block's supply pins are the straps of its M8 and M9 mesh, which lie under the pads. Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh, so chip signals must be routed around the block.
 
+The power figures assume 3 mW for each of the eight 128x64 register-file macros and 4 mW for each of the four 64x256 SRAMs, 40 mW in all, as the requirements state, with the workload run's activity for the logic.
+The macros' timing and power views are typical only, so every figure that rests on them is an estimate.
+
 The limit on static IR drop is 3% of the supply on each rail. The block's own figure is taken with the supply applied at the feed points under its pads, and is 0.78% on VDD and 0.63% on VSS at placement (:doc:`spec`, Power and IR drop).
 The drop of the package and the bumps is the chip's share of the same 3%, and the chip must keep it within what the block's figure leaves.
 
@@ -133,20 +145,38 @@ every port         2,000       2,000        shift
 Every input is timed with a BUFx4_ASAP7_75t_L driver, and every output drives 4 fF.
 The ready signals are registered on both sides of the block (wqe_ready and pay_tready leave from flops, and pkt_tready reaches only flop enables and the clock gate of the output register), so none of the streams has a combinational path through the block.
 
+Revisions
+---------
+
+The final revision adds path recycling to the base revision. Both have the same outline, pin positions, macro positions, power grid and port budgets, and differ at the ports only as follows:
+
+* fb_data bits 42 (congested) and 43 (timed out), which the base revision ignores, mark a path for recycling (:doc:`interface`, Feedback);
+* a segment whose enabled paths are all marked holds the selection, so wqe_ready can stay low until one of those paths is recycled or its mark is cleared by a register write;
+* a recycle writes a new entropy offset into QP context B and resets the path's sequence, which a register read of those words shows;
+* a table access also waits for any armed drain test and, once a flagged word has arrived since rst_core_n, for an empty feedback queue, so its wait has no derived bound in the final revision (:doc:`spec`, Final revision).
+
+The final revision adds no register, counter or status bit. Its Liberty views carry the same pins and clocks as the base revision's.
+
 Views
 -----
 
-The hand-off contains the following views of each revision, built by the block's Makefile from its own checkout:
+The hand-off contains the following views of each revision, built by the block's Makefile from its own checkout with the installed tools:
 
-==========  ==========================================================================
-view        content
-==========  ==========================================================================
-GDS         the routed layout
-LEF         the abstract with the outline, pins, supply pins and obstructions
-Liberty     the timing model of the block at each sign-off corner
-netlist     the gate-level Verilog of the routed layout
-SPEF        the extracted parasitics of the routed layout at each corner
-SDC         the constraints of the func and shift modes
-==========  ==========================================================================
+=====================  ===================================================================================
+file                   content
+=====================  ===================================================================================
+rqpg.gds               the routed layout, with the macros as empty abstracts
+rqpg.lef               the abstract with the outline, pins, supply pins and obstructions
+rqpg_slow.lib          timing model at the SS corner (rqpg_typical.lib at TT, rqpg_fast.lib at FF)
+rqpg.v                 gate-level netlist of the routed layout, without supply pins
+rqpg_power.v           the same netlist with VDD and VSS on every cell
+rqpg.spef              extracted parasitics of the routed layout
+rqpg_func.sdc          constraints of the functional mode, with constraints/rqpg_common.sdc
+rqpg_shift.sdc         constraints of the scan shift mode, with constraints/rqpg_common.sdc
+rqpg_pins.txt          the pin file: name, edge, layer and position along the edge in um
+=====================  ===================================================================================
 
-None of these views has been built yet.
+``make views`` writes the base revision's views into build/rqpg/views and ``make final-views`` the final revision's into build/final/rqpg/views. With ECO=1 both take the layout through the two ECO rounds and write the views from the second round's database.
+Each Liberty view is written in a session of its own for its corner, from constraints without driving cells, and read back against the LEF.
+The Liberty views include the macros through their typical-only timing views, so the timing of paths through a macro is an estimate at the slow and fast corners.
+`make signoff` builds both revisions and their views from a clean checkout and runs sign-off and the project's checks on each.

@@ -25,7 +25,8 @@ bench-final: final-src
 FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
 final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
-    SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v
+    SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
+    SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks
 
 .PHONY: final-synth final-place
 
@@ -38,3 +39,16 @@ final-place: final-synth
 .PHONY: final-route-global
 final-route-global: final-place
 	+$(final_make) route_global
+
+# detailed routing and the GDS of the final revision, by the base revision's stage scripts
+.PHONY: final-route
+final-route: final-place
+	+$(final_make) route gds
+
+# hand-off views and sign-off of the final revision
+.PHONY: final-views final-signoff
+final-views: final-place
+	+$(final_make) views
+
+final-signoff: final-place
+	+$(final_make) signoff-revision

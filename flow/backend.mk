@@ -38,17 +38,17 @@ backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
 # The ECO stage's parasitics follow from the routed layout and are not hashed: each extraction dates its file.
-backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
-backend_inputs_eco_timing := flow/load.tcl flow/eco_timing.tcl flow/eco_timing_reroute.txt
+backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt $(STAGE_DIR)/reports/route_drc.rpt
+backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp
 backend_before_route := $(STAGE_DIR)/route_global.stamp
 backend_before_gds := $(STAGE_DIR)/route.stamp
 backend_before_eco := $(STAGE_DIR)/gds.stamp
-backend_before_eco_timing := $(STAGE_DIR)/eco.stamp
+backend_before_eco_hold := $(STAGE_DIR)/eco.stamp
 
-.PHONY: cts route_global route gds eco eco-timing backend-hash
+.PHONY: cts route_global route gds eco eco-hold backend-hash
 .PRECIOUS: $(STAGE_DIR)/%.stamp
 
 backend-hash:
@@ -58,9 +58,9 @@ route_global: $(STAGE_DIR)/route_global.odb
 route: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 eco: $(STAGE_DIR)/eco.gds
-eco-timing: $(STAGE_DIR)/eco_timing.gds
+eco-hold: $(STAGE_DIR)/eco_hold.gds
 
-$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_timing)): $(STAGE_DIR)/%.stamp: backend-hash
+$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
 	   echo "threads $(THREADS) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
@@ -71,7 +71,7 @@ $(STAGE_DIR)/route_global.stamp: $(STAGE_DIR)/cts.stamp
 $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/route_global.stamp
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/route.stamp
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
-$(STAGE_DIR)/eco_timing.stamp: $(STAGE_DIR)/eco.stamp
+$(STAGE_DIR)/eco_hold.stamp: $(STAGE_DIR)/eco.stamp
 
 # one openroad session: script, log name, environment
 define backend_session
@@ -126,14 +126,14 @@ $(ECO_SIGNOFF_DIR)/parasitics/SS.spef: $(STAGE_DIR)/gds.stamp $(STAGE_DIR)/final
 
 $(STAGE_DIR)/eco.gds: $(STAGE_DIR)/eco.stamp $(STAGE_DIR)/final.gds $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 	@rm -f $@ $(STAGE_DIR)/eco.odb $(STAGE_DIR)/eco.def
-	$(call backend_session,flow/eco.tcl,eco,SIGNOFF_DIR=$(ECO_SIGNOFF_DIR))
+	$(call backend_session,flow/eco.tcl,eco,SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_ROUND=1)
 	$(call backend_stream,$(STAGE_DIR)/eco.def,$@)
 
-# a second round on the ECO stage's layout, for the setup, hold and slew misses that its routing left
-$(STAGE_DIR)/eco_timing.gds: $(STAGE_DIR)/eco_timing.stamp $(STAGE_DIR)/eco.gds
-	@rm -f $@ $(STAGE_DIR)/eco_timing.odb $(STAGE_DIR)/eco_timing.def
-	$(call backend_session,flow/eco_timing.tcl,eco_timing)
-	$(call backend_stream,$(STAGE_DIR)/eco_timing.def,$@)
+# the second round, on the first one's layout and its own extraction
+$(STAGE_DIR)/eco_hold.gds: $(STAGE_DIR)/eco_hold.stamp $(STAGE_DIR)/eco.gds
+	@rm -f $@ $(STAGE_DIR)/eco_hold.odb $(STAGE_DIR)/eco_hold.def
+	$(call backend_session,flow/eco.tcl,eco_hold,ECO_ROUND=2)
+	$(call backend_stream,$(STAGE_DIR)/eco_hold.def,$@)
 
 # routing congestion picture of the global route, for the run records
 .PHONY: congestion-map

@@ -2,6 +2,7 @@
 # flow stage.
 
 CHECK_DIR ?= build/checks
+RTL_DIR ?= rtl
 CHECK_THREADS ?= 2
 STAGE_DIR ?= build/rqpg
 OPENROAD ?= openroad
@@ -25,7 +26,7 @@ CLOCK_SLEW_SPEF ?=
 checks: check-fourstate check-vt-share check-utilization check-scan-shift check-clock-slew
 
 check-fourstate:
-	FOURSTATE_DIR=$(CHECK_DIR)/fourstate scripts/check_fourstate.sh
+	FOURSTATE_DIR=$(CHECK_DIR)/fourstate scripts/check_fourstate.sh $(RTL_DIR)
 
 check-vt-share:
 	@mkdir -p $(CHECK_DIR)

@@ -1,32 +1,34 @@
 source flow/load.tcl
 
+# The first round starts from the routed layout and sign-off's extraction of it, and repairs the clock tree's
+# slew, the data nets' slew and capacitance, and hold. The second starts from the first round's layout and its
+# own extraction, and repairs setup and hold once more, since the first round's clock changes move the latency
+# of some branches by an amount that its timing cannot see until they are routed.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [dict get {1 final 2 eco} $round]
+set output [dict get {1 eco 2 eco_hold} $round]
+
 read_libraries
-read_db $stage_dir/final.odb
+read_db $stage_dir/$input.odb
 set_stage_defaults
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
 # parasitics
-# Sign-off's own extraction is used when a run has left it, one file for each corner. Otherwise the routed
-# database is extracted here with the kit's rules.
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/rqpg"}]
-set spef_files [dict create]
-foreach {corner names} {slow {SS WC slow} fast {FF BC fast}} {
-    foreach name $names {
-        if {[file exists $signoff_dir/parasitics/$name.spef]} {
-            dict set spef_files $corner $signoff_dir/parasitics/$name.spef
-            break
-        }
-    }
-}
-define_process_corner -ext_model_index 0 X
-if {[dict size $spef_files] != 2} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $stage_dir/eco_input.spef
-    set spef_files [dict create slow $stage_dir/eco_input.spef fast $stage_dir/eco_input.spef]
+# One extraction serves every corner, since the kit has one set of rules. Sign-off's own extraction of the routed
+# layout is read where a partial sign-off run has left it, and the first round's own extraction after that.
+if {$round == 1} {
+    set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/rqpg"}]
+    set spef_files [dict create slow $signoff_dir/parasitics/SS.spef fast $signoff_dir/parasitics/FF.spef]
+} else {
+    set spef_files [dict create slow $stage_dir/$input.spef fast $stage_dir/$input.spef]
 }
 dict for {corner file} $spef_files {
+    if {![file exists $file]} {
+        error "eco: no extraction $file"
+    }
     puts "parasitics of $corner from $file"
     read_spef -corner $corner $file
 }
@@ -34,12 +36,79 @@ dict for {corner file} $spef_files {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+set_macro_hold_margin
 
-report_tns -digits 1 > $report_dir/eco_before.rpt
-report_worst_slack -max -digits 1 >> $report_dir/eco_before.rpt
-report_worst_slack -min -digits 1 >> $report_dir/eco_before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $report_dir/eco_before.rpt
-puts [exec cat $report_dir/eco_before.rpt]
+# The hold margin is an uncertainty on the macro clock pins, and a pin's own uncertainty takes the place of the
+# clock's, so those pins lost the 33 ps of setup uncertainty in every stage before this one. It is given back here.
+set sdc_file [open constraints/rqpg_common.sdc]
+set common_sdc [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $common_sdc - setup_uncertainty]} {
+    error "constraints/rqpg_common.sdc sets no setup uncertainty"
+}
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+        lappend macro_clock_pins $pin
+    }
+}
+set_clock_uncertainty -setup $setup_uncertainty $macro_clock_pins
+
+# clock pins and their slew
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc pin_slew {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc clock_slew_over {limit} {
+    set count 0
+    set worst 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        foreach iterm [clock_loads $net] {
+            set slew [pin_slew $iterm]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $limit} {
+                incr count
+            }
+        }
+    }
+    return [list $count $worst]
+}
+
+if {![regexp {set_max_transition -clock_path ([0-9.]+)} $common_sdc - clock_slew_limit]} {
+    error "constraints/rqpg_common.sdc sets no clock-path transition limit"
+}
+
+proc report_stage_timing {file} {
+    global clock_slew_limit
+    report_tns -digits 1 > $file
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    lassign [clock_slew_over $clock_slew_limit] count worst
+    set out [open $file a]
+    puts $out [format "clock pins over %s ps at the slow corner: %d, worst %.1f ps" $clock_slew_limit $count $worst]
+    close $out
+    report_check_types -max_slew -max_capacitance -violators >> $file
+    puts [exec cat $file]
+}
+report_stage_timing $report_dir/${output}_before.rpt
 
 # snapshot of the netlist and placement
 proc net_pins {net} {
@@ -57,9 +126,7 @@ foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair
-# Every cell that is already placed is locked, so that legalization moves only new and resized cells and the
-# clock-tree cells that are spread out below.
+# Every placed cell is locked, so that legalization moves only the new and resized cells.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -68,172 +135,198 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set dbu [$block getDbUnitsPerMicron]
-set rerouted [dict create]
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# clock slew
+# The tree was repaired on placement estimates, and some of its upper nets came out far slower once routed: a
+# BUFx16f or BUFx24 driving a load 85 to 140 um away, where the builder and the balancing put a buffer at the
+# centre of its own sinks. A load more than 40 um from its driver gets a repeater halfway, shared by the far
+# loads that stand within 30 um of each other. A net whose loads all stand nearer, but which is still slow, is
+# split in two: a copy of its driver, on the same input, takes the half of the loads that lie further out. A
+# repeater replaces about as much wire delay as it adds, and a copy adds no level, so the latency changes little.
+# The slews are read before any other repair, on sign-off's extraction alone.
+set clock_slew_target [expr {$clock_slew_limit - 8}]
+set far_reach 40
+set group_reach 30
+set repeater_cell BUFx16f_ASAP7_75t_L
 
 proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# CSR gated-clock root nets
-# Each CSR clock gate drives its own small tree, and the root nets of about 120 of them meet at the leaf buffers
-# that the builder put side by side near x = 118 um, y = 105 um. In the routed database every router violation
-# lay there, and 95 of the 132 named such a root net. The root rule's double spacing buys little on nets of
-# that length and takes twice the tracks where they meet, so they go back to the default rule, and their leaf
-# buffers and dummy loads get one free site on each side.
-proc node_output {inst} {
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [inst_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+# a new cell of the master on the input net, driving the loads from a net of its own
+proc drive_loads {master input_net loads name location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect $input_net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            $iterm connect $net
         }
     }
-    return NULL
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set box [[$inst getMaster] getWidth]
+    $inst setLocation [expr {[lindex $location 0] - $box / 2}] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    return $inst
 }
-set csr_roots 0
-set csr_tree_cells {}
+
+set slow_nets {}
 foreach net [$block getNets] {
-    if {![regexp {^clknet_0_u_csr\..*gated_clk$} [$net getName]]} {
+    if {$round != 1 || [$net isSpecial]} {
         continue
     }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr csr_roots
+    set loads [clock_loads $net]
+    set worst 0.0
+    foreach iterm $loads {
+        set worst [expr {max($worst, [pin_slew $iterm])}]
     }
-    dict set rerouted [$net getName] $net
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set buffer [$iterm getInst]
-        lappend csr_tree_cells $buffer
-        set leaf [node_output $buffer]
-        if {$leaf eq "NULL"} {
-            continue
-        }
-        foreach sink [$leaf getITerms] {
-            if {[$sink isInputSignal] && [string match clkload* [[$sink getInst] getName]]} {
-                lappend csr_tree_cells [$sink getInst]
-            }
-        }
+    if {$worst > $clock_slew_target} {
+        lappend slow_nets [list $net $loads $worst]
     }
 }
-set csr_tree_cells [lsort -unique $csr_tree_cells]
-foreach inst $csr_tree_cells {
-    $inst setPlacementStatus PLACED
-}
-set_placement_padding -instances [lmap inst $csr_tree_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
-puts "eco: $csr_roots CSR gated-clock root nets back on the default rule, [llength $csr_tree_cells] of their cells spread"
 
-# far clock sinks
-# A register (not a buffer or dummy load) whose leaf buffer is more than 60 um away takes a slow clock edge: in the routed database,
-# u_packet_assembler.asm_data[195] hung 100 um from its leaf and took 215 ps of slew at TT. Such a pin moves to
-# the nearest leaf of the same clock when that leaf is at most half as far away.
-set leaves [dict create]
-foreach net [$block getNets] {
-    if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} [$net getName] -> root]} {
-        # a leaf drives registers and dummy loads only; a net that drives buffers is a level above the leaves
-        set registers 0
-        set buffers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[regexp {^(SDF|DFF)} $master]} {
-                    incr registers
-                } elseif {[regexp {^(BUF|ICG|HB)} $master]} {
-                    incr buffers
-                }
-            }
-        }
-        set driver [net_driver $net]
-        if {$driver ne "NULL" && $registers > 0 && $buffers == 0} {
-            dict lappend leaves $root [list $net {*}[inst_center $driver]]
-        }
-    }
+# repair
+# Sign-off's extraction reads a few percent above the flow's own on some nets, hence the slew and capacitance
+# margins. Hold is repaired with HB delay cells allowed.
+if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10
+} else {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-set far_limit [expr {60 * $dbu}]
-set moved_sinks 0
-dict for {root nets} $leaves {
-    foreach entry $nets {
-        lassign $entry net dx dy
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
-                ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                continue
-            }
-            lassign [inst_center [$iterm getInst]] sx sy
-            set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
-            if {$distance <= $far_limit} {
-                continue
-            }
-            set best NULL
-            set best_distance $distance
-            foreach other $nets {
-                lassign $other other_net ox oy
-                set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
-                if {$d < $best_distance} {
-                    set best $other_net
-                    set best_distance $d
-                }
-            }
-            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {$best eq "NULL" || $best_distance > $distance / 2} {
-                puts "eco: $pin stays [format %.1f [expr {$distance / double($dbu)}]] um from its leaf"
-                continue
-            }
-            $iterm disconnect
-            $iterm connect $best
-            dict set rerouted [$net getName] $net
-            dict set rerouted [$best getName] $best
-            incr moved_sinks
-            puts "eco: $pin from [$net getName] ([format %.1f [expr {$distance / double($dbu)}]] um)\
-                  to [$best getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
-        }
-    }
-}
-puts "eco: $moved_sinks far clock sinks moved to a nearer leaf"
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-# Sign-off's extraction reads a few percent above this one on some nets (one output at 24.2 fF against its
-# 23.04 fF limit, and 72 input pins at up to 389 ps against 320), hence the margins. Hold at FF is repaired with
-# a margin as well, since sign-off times TT and its own parasitics, which this session does not load.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 6 -setup_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
-# New and resized cells keep one free site on each side. The first ECO round, without that, stopped in the router's
-# third pass on a scan flop's enable pin without an access point (DRT-1231); a new cell set against an old one
-# is the likely cause, which was not traced further.
+report_tns -digits 1 > $report_dir/${output}_repaired.rpt
+report_worst_slack -max -digits 1 >> $report_dir/${output}_repaired.rpt
+report_worst_slack -min -digits 1 >> $report_dir/${output}_repaired.rpt
+puts [exec cat $report_dir/${output}_repaired.rpt]
+
+set repeaters 0
+set copies 0
+set clock_cells {}
+foreach entry $slow_nets {
+    lassign $entry net loads worst
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "eco: [$net getName] at [format %.1f $worst] ps has no cell driver and stays"
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set origin [inst_center $driver_inst]
+    set far {}
+    set near {}
+    foreach iterm $loads {
+        if {[distance $origin [inst_center [$iterm getInst]]] > $far_reach * $dbu} {
+            lappend far $iterm
+        } else {
+            lappend near $iterm
+        }
+    }
+
+    if {[llength $far] > 0} {
+        while {[llength $far] > 0} {
+            set seed [inst_center [[lindex $far 0] getInst]]
+            set group {}
+            set rest {}
+            foreach iterm $far {
+                if {[distance $seed [inst_center [$iterm getInst]]] <= $group_reach * $dbu} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            set far $rest
+            lassign [centroid $group] x y
+            set location [list [expr {([lindex $origin 0] + $x) / 2}] [expr {([lindex $origin 1] + $y) / 2}]]
+            set name clock_repeater_$repeaters
+            lappend clock_cells [drive_loads $repeater_cell $net $group $name $location]
+            incr repeaters
+            puts [format "eco: %s drives %d load(s) of %s (%.1f ps) from %.1f um away" $name [llength $group] \
+                      [$net getName] $worst [expr {[distance $origin [list $x $y]] / double($dbu)}]]
+        }
+        continue
+    }
+
+    # the outer half of the loads, along the longer side of their box
+    set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_center [$iterm getInst]] $axis]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}]
+    set high [lmap item [lrange $ordered $half end] {lindex $item 0}]
+    if {[llength $low] == 0} {
+        puts "eco: [$net getName] at [format %.1f $worst] ps has one near load and stays"
+        continue
+    }
+    set outer [expr {[distance $origin [centroid $low]] > [distance $origin [centroid $high]] ? $low : $high}]
+    set input_net NULL
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {$input_net eq "NULL" || ![string match BUF* $master]} {
+        puts "eco: [$net getName] at [format %.1f $worst] ps is driven by $master and stays"
+        continue
+    }
+    set name clock_copy_$copies
+    lappend clock_cells [drive_loads $master $input_net $outer $name [centroid $outer]]
+    incr copies
+    puts [format "eco: %s (%s) takes %d of the %d loads of %s (%.1f ps)" $name $master [llength $outer] \
+              [llength $loads] [$net getName] $worst]
+}
+puts "eco: $repeaters clock repeaters and $copies driver copies for [llength $slow_nets] clock nets over\
+      $clock_slew_target ps"
+
+# legalization
+# New and resized cells keep one free site on each side, so that none is set tight against an old cell whose
+# pins the router reaches from the side.
 set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name] ||
         [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
         lappend new_cells [sta::find_instance $name]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 if {[llength $new_cells] > 0} {
     set_placement_padding -instances $new_cells -left 1 -right 1
 }
 puts "eco: [llength $new_cells] new or resized cells"
-foreach inst $locked {
-    if {[dict exists $before_cells [$inst getName]] &&
-        [lindex [dict get $before_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    $inst setPlacementStatus PLACED
-}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -243,7 +336,7 @@ foreach inst $locked {
 check_placement
 
 # touched nets
-# A net is rerouted when its pins changed or a cell on it moved or changed size.
+# A net is routed again when its pins changed or a cell on it moved or changed size.
 set touched [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -267,17 +360,37 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $rerouted {
-    dict set touched $name $net
-}
 
-# cells whose pins the router could not reach on their old wires
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not touch and whose
-# old wires it rips up in a later pass. A restart in the same session began from 40,742 violations instead of
-# 15,367, so such a cell is listed in flow/eco_reroute.txt with the run that met it, and every net on it loses its
-# wires before the router starts.
-# Both cells that stopped it were scan flops, on the enable pin, so every net that reaches a scan enable pin is
-# routed again as well.
+# nets of the router's last violations
+# The routing stage stops after its sixth pass, and may leave a few violations, each naming its nets.
+set drc_nets 0
+set drc_file [open $report_dir/[dict get {final route eco eco} $input]_drc.rpt]
+foreach line [split [read $drc_file] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: route_drc.rpt names net $name, which is not in the block"
+        }
+        if {![$net isSpecial] && ![dict exists $touched $name]} {
+            dict set touched $name $net
+            incr drc_nets
+        }
+    }
+}
+close $drc_file
+puts "eco: $drc_nets nets of the last routing violations routed again"
+
+# scan enable nets
+# On the layout of an earlier tree, ECO routing stopped with DRT-1231 (a pin without an access point) at the scan
+# enable pin of SDFHx1 on nets that the round had not touched. That pin is a short M2 shape on the first M2 track
+# of its row, so its access depends on the old wires around it. Every net that reaches a scan enable pin is
+# therefore routed again as well, which stopped it there.
 set scan_enable_nets 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -290,14 +403,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $scan_enable_nets untouched scan enable nets routed again"
+
+# Cells listed in flow/eco_reroute.txt stopped an earlier run of this stage with DRT-1231, and every net on them
+# is routed again.
 set reroute_file flow/eco_reroute.txt
-set reroute_lines [split [exec cat $reroute_file] "\n"]
-foreach line $reroute_lines {
+foreach line [split [exec cat $reroute_file] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    # the first word as written, backslashes kept, since the database's names keep them
     regexp {^(\S+)} $line -> name
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -320,9 +434,9 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 
 # routing
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/eco_antennas.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/${output}_antennas.rpt
 
 # fill
 set fillers {}
@@ -333,17 +447,15 @@ filler_placement $fillers
 check_placement
 global_connect
 
-write_db $stage_dir/eco.odb
-write_def $stage_dir/eco.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/eco.v
+write_db $stage_dir/$output.odb
+write_def $stage_dir/$output.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $stage_dir/$output.v
 
-# timing after the round
+# timing after the stage
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
+write_spef $stage_dir/$output.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/eco.spef
+    read_spef -corner $corner $stage_dir/$output.spef
 }
-report_tns -digits 1 > $report_dir/eco_after.rpt
-report_worst_slack -max -digits 1 >> $report_dir/eco_after.rpt
-report_worst_slack -min -digits 1 >> $report_dir/eco_after.rpt
-puts [exec cat $report_dir/eco_after.rpt]
+report_stage_timing $report_dir/${output}_after.rpt

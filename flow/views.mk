@@ -12,10 +12,10 @@ THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
 
-# ECO = 1 takes the layout through both ECO stages and writes the views from the last one's database
+# ECO = 1 takes the layout through both ECO rounds and writes the views from the second one's database
 ECO ?= 0
-views_layout := $(if $(filter 1,$(ECO)),eco_timing,final)
-layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-timing)
+views_layout := $(if $(filter 1,$(ECO)),eco_hold,final)
+layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold)
 
 VIEWS_DIR ?= $(STAGE_DIR)/views
 VIEWS_DB ?= $(STAGE_DIR)/$(views_layout).odb
@@ -32,7 +32,7 @@ views_stamps := $(VIEWS_DIR)/stamps
 views_liberty := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rqpg_$(corner).lib)
 views_outputs := $(VIEWS_DIR)/rqpg.gds $(VIEWS_DIR)/rqpg.lef $(VIEWS_DIR)/rqpg.v $(VIEWS_DIR)/rqpg_power.v \
     $(VIEWS_DIR)/rqpg.spef $(views_liberty) $(VIEWS_DIR)/rqpg_func.sdc $(VIEWS_DIR)/rqpg_shift.sdc \
-    $(VIEWS_DIR)/constraints/rqpg_common.sdc
+    $(VIEWS_DIR)/constraints/rqpg_common.sdc $(VIEWS_DIR)/rqpg_pins.txt
 
 # view inputs
 views_inputs_gds := $(VIEWS_GDS)
@@ -40,6 +40,7 @@ views_inputs_lef := flow/load.tcl flow/views_lef.tcl $(VIEWS_DB)
 views_inputs_netlist := flow/load.tcl flow/views_netlist.tcl $(VIEWS_DB)
 views_inputs_spef := flow/load.tcl flow/views_spef.tcl $(VIEWS_DB) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 views_inputs_sdc := $(FLOW_SDC) $(SHIFT_SDC) constraints/rqpg_common.sdc
+views_inputs_pins := $(STAGE_DIR)/pins.txt
 views_inputs_liberty := flow/load.tcl flow/views_liberty.tcl flow/views_check.tcl $(VIEWS_SDC) \
     constraints/rqpg_func.sdc constraints/rqpg_common.sdc $(VIEWS_DB) $(VIEWS_SPEF)
 
@@ -51,7 +52,7 @@ define views_update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "view $(basename $(@F)) inputs changed"; fi
 endef
 
-$(addprefix $(views_stamps)/,$(addsuffix .stamp,gds lef netlist spef sdc)): $(views_stamps)/%.stamp: views-hash
+$(addprefix $(views_stamps)/,$(addsuffix .stamp,gds lef netlist spef sdc pins)): $(views_stamps)/%.stamp: views-hash
 	@mkdir -p $(@D)
 	@sha256sum $(views_inputs_$*) > $@.new
 	$(views_update_stamp)
@@ -113,6 +114,10 @@ $(VIEWS_DIR)/rqpg_func.sdc $(VIEWS_DIR)/rqpg_shift.sdc $(VIEWS_DIR)/constraints/
 	cp $(FLOW_SDC) $(VIEWS_DIR)/rqpg_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/rqpg_shift.sdc
 
+# pin file: name, edge, layer and position along the edge in um
+$(VIEWS_DIR)/rqpg_pins.txt: $(views_stamps)/pins.stamp
+	cp $(STAGE_DIR)/pins.txt $@
+
 views-files: $(views_outputs)
 
 # Synthesis has no file rule that the later stages can wait for, so the layout is brought up to date one step at
@@ -127,9 +132,19 @@ views: layout
 	+@$(views_make) views-files
 
 # Sign-off and the project's checks both run even when one of them fails, and the target fails if either does.
-signoff: views
+# SIGNOFF_FLAGS = --release gives the release run.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-revision
+signoff-revision: views
 	@status=0; \
-	 $(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(views_layout) --out $(SIGNOFF_DIR) || status=1; \
+	 $(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(views_layout) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	 $(views_make) -k checks check-floorplan CHECK_FINAL_DB=$(STAGE_DIR)/$(views_layout).odb || status=1; \
-	 if [ $$status -ne 0 ]; then echo "signoff: sign-off run or project checks failed"; fi; \
+	 if [ $$status -ne 0 ]; then echo "signoff: sign-off run or project checks of $(SIGNOFF_CONFIG) failed"; fi; \
+	 exit $$status
+
+# both revisions, one after the other, the second even when the first fails
+signoff:
+	@status=0; \
+	 $(views_make) signoff-revision || status=1; \
+	 $(views_make) final-signoff || status=1; \
 	 exit $$status

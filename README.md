@@ -71,18 +71,20 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| make synth | synthesis through OpenROAD-flow-scripts into build/rqpg |
+| make synth | synthesis through OpenROAD-flow-scripts into build/rqpg, run again only when the content of the RTL, constraints or settings changes (build/rqpg/synth.inputs) |
 | make place | floorplan, pins, power grid, scan replacement, placement and chain stitching, each stage saved as a database |
-| make cts, make route_global, make route, make gds, make eco, make eco-timing | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check, an ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final), with eco.odb and eco.gds as its results, and a second round on that database against its own extraction, with eco_timing.odb and eco_timing.gds |
+| make cts, make route_global, make route, make gds | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check |
+| make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for setup and hold, with eco_hold.odb and eco_hold.gds |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
-| make views | the hand-off views in build/rqpg/views (ECO=1 takes the layout through both ECO stages and writes them from eco_timing.odb): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF and the SDC of each mode |
-| make signoff | every stage from a clean checkout to GDS and the views, then `signoff run` and the project's own checks; the stage stamps include the thread count (THREADS), whose default of 8 built the layout in runs/route_fourth.rst; any other count, on this or any target that reads the layout (make views-files too), builds the clock tree and the routing again |
+| make views | the base revision's hand-off views in build/rqpg/views (ECO=1 takes the layout through both ECO rounds and writes them from eco_hold.odb): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
+| make signoff | both revisions from a clean checkout to GDS and their views, then `signoff run` and the project's own checks on each (SIGNOFF_FLAGS=--release for the release run); the stage stamps include the thread count (THREADS), whose default of 8 built the layouts; any other count, on this or any target that reads a layout, builds the clock tree and the routing again |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
 | make model | the Murphi models of the messages and the selection pipeline, base and final revision |
-| make final-src, make final-synth, make final-place, make final-route-global | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg |
+| make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg |
+| make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
 | make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
 | make formal-bridge | the proof that mutant 100 of the register bridge cannot be seen where the core fields are read (SymbiYosys, abc pdr, about 11 minutes) |
 | make floorplan-picture | the README's floorplan picture of the placed database |
