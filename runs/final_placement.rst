@@ -51,6 +51,13 @@ global-route overflow                       0                0
 
 The final revision's tree is about 60 ps longer at its latest registers. It has 420 clock gates against 164, one for each slot's row of marks and of path enables, and its balancing still added 17 delay buffers in the sixth and last round, so it did not settle. The port registers stay within 19.3 ps of the mean. Setup at global route is within the 5% floor at which the routing stage starts detailed routing.
 
+Clock tree and global route with 8 threads
+------------------------------------------
+
+``make final-route`` (eco/final.mk) at commit 452fd99 built the clock tree and global route again with the 8 threads of the base revision's stamps, and gave the same figures as the 4-thread run above, clock report and hold buffer counts included: skew 140.4 ps at SS, 1,901 hold buffers at the tree, 321 at global route, setup -11.2 ps and hold +5.0 ps at global route, no overflow.
+
+Its detailed route was stopped by hand after 1 hour 51 minutes, 60% into the second pass (37,599 violations after the first pass in 50 minutes, 22,155 at that point, peak 39.8 GB), to give the machine to the base revision's ECO stage (:doc:`eco_fourth`). The two detailed routes cannot run side by side in 47 GB, and at that pace the route needed about two more hours, which left no time for the base revision's ECO rounds in the same session. The first pass was close to the base revision's (37,537 violations in 41 minutes).
+
 Not run
 -------
 
