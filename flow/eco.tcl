@@ -435,7 +435,29 @@ puts "eco: [dict size $touched] nets to route again"
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
-detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can still stop with DRT-1231 on a pin of a net that the round did not touch. The log names the pin, so
+# every net of its cell loses its wires and the router starts again, at most three times. Each such cell belongs
+# in flow/eco_reroute.txt for the next run.
+set restarts 0
+while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    set log_file [open $stage_dir/logs/$output.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $log_file]]
+    close $log_file
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr restarts] > 3} {
+        error "eco: detailed route stopped: $message"
+    }
+    set inst [$block findInst [lindex $pins end]]
+    if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names [lindex $pins end], which is not in the block"
+    }
+    puts "eco: DRT-1231 at [lindex $pins end], every net of the cell routed again (restart $restarts)"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 check_antennas -report_file $report_dir/${output}_antennas.rpt
 
 # fill

@@ -42,7 +42,7 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | clock slew | at most 60 ps at each clock pin (TT) | 93.5 ps at TT, 54 CSR register clock pins, layout of 6ffb5f1; the new tree is built to 64 ps at SS (51.2 ps on placement parasitics at every clock net); routed, sign-off's clocks check finds 2 of 15,093 register clock pins over 60 ps at TT (67.8 ps), and make check-clock-slew 74 of 45,230 tree pins over 64 ps at TT (worst 146.1 ps at the input of a split buffer); open | runs/eco_rounds.rst, runs/clock_tree_slew.rst, runs/route_fourth.rst | 6ffb5f1, 837261d |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,047 bits compared on the netlist of 6ffb5f1, pass | runs/eco_rounds.rst | 6ffb5f1 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling; every recycling run fails on the base RTL | signoff run signoff/rqpg_final.toml --only design,bench ; make bench-final: lines 100%, branches 98.9%, mutants 28 of 30 and 15 of 20 in control logic | e882970 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles); every recycling run fails on the base RTL | make bench-final: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | e4a8e0f |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on the layout of 6ffb5f1: 25 checks pass, clocks and electrical are open, and slack fails on the hold misses | runs/eco_rounds.rst, runs/signoff.csv | 6ffb5f1 |
 
 signoff/pending lists every check that failed in the full sign-off run of the layout of 6ffb5f1, with its figure. With those rows the same run ends SIGNOFF OPEN, which is not a sign-off. The rows hold for `signoff run -D layout=eco_timing` on that layout.
