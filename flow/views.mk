@@ -12,8 +12,9 @@ THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
 
-# ECO = 1 takes the layout through both ECO rounds and writes the views from the second one's database
-ECO ?= 0
+# The views and sign-off take the layout through both ECO rounds and read the second one's database. ECO = 0
+# stops at the routed layout.
+ECO ?= 1
 views_layout := $(if $(filter 1,$(ECO)),eco_hold,final)
 layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold)
 

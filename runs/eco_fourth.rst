@@ -1,0 +1,56 @@
+ECO rounds on the layout of the new clock tree
+==============================================
+
+The ECO stage (flow/eco.tcl) was rewritten for the routed layout of :doc:`route_fourth` (build/rqpg/final.odb, scripts of 837261d), since the stages of :doc:`eco_rounds` were written for the layout of 6ffb5f1 and named its cells. It now runs in two rounds of one script. ``make eco`` starts from the routed layout and sign-off's extraction of it, and ``make eco-hold`` starts from the first round's layout and its own extraction. Both ran with 8 threads, alone on the machine apart from short runs.
+
+Sign-off's extraction
+---------------------
+
+The first round reads the extraction of the partial sign-off run of :doc:`route_fourth` (build/signoff/s10_final, the same final.odb and final.gds), copied into build/rqpg/signoff_final. Before any change the session reads the same worst slacks as that run, setup +4.4 ps at SS and hold -23.0 ps (sign-off -22.5 ps at SS):
+
+::
+
+    tns max 0.0
+    worst slack max 4.4
+    worst slack min -23.0
+    clock pins over 64 ps at the slow corner: 45, worst 148.5 ps
+
+A first reading of the same layout in the stage gave setup +35.5 ps. The worst path ends at the read enable of path bank 0, and the session showed no clock uncertainty on it, where sign-off subtracts 33 ps. flow/load.tcl gives the macro clock pins a hold uncertainty of 28 ps of their own (set_macro_hold_margin), and OpenSTA then takes the pin's uncertainty in place of the clock's for setup too, which is zero. Every stage from the clock tree on has therefore timed the macro inputs without setup uncertainty. The ECO stage gives those pins the 33 ps back. The earlier stages keep the fault, since a change to flow/load.tcl rebuilds every stage of both revisions. It is listed as open.
+
+What the first round does
+-------------------------
+
+- Clock nets. A clock net with a load over 56 ps at SS on sign-off's extraction (8 ps below the 64 ps limit) is repaired. A load more than 40 um from its driver gets a BUFx16f halfway, shared with the far loads within 30 um of it. A net whose loads all lie nearer is split: a copy of its driver on the same input takes the outer half of the loads. The repeaters replace about as much wire delay as they add, and a copy adds no level. 35 nets get 43 repeaters and 5 copies. Two single-load nets of path bank 3's gates (58.6 and 60.7 ps) stay, since neither rule applies.
+- Data nets. repair_design with 10% slew and capacitance margins buffers 88 nets (91 buffers, 3 resized cells). Before it, 269 pins were over their limits at SS, most of them inputs on high-fanout select and scan enable nets at up to 424 ps against 320 ps.
+- Hold. repair_timing with the HB delay cells, 6 ps of margin and 10 ps of setup margin inserts 346 buffers for 467 endpoints (-23.0 ps to +6.0 ps).
+- Routing. New and resized cells (488) keep a free site on each side and are legalized among locked cells (largest move 18.5 um). The nets of every changed cell, the 3 nets of the routing stage's last violations and every net that reaches a scan enable pin (551 untouched) lose their wires, 1,502 nets in all, and global routing runs incrementally before the detailed router.
+
+The session's timing after the clock changes is not meaningful, because a net made in the session has no wire until it is routed. That is why the second round repairs again on its own extraction.
+
+Router
+------
+
+The first run (commit e4a8e0f) stopped 10 minutes into the router's first pass with DRT-1231 on the D pin of u_csr.g_dest[1].g_ipv6[1].ipv6[21], a scan flop whose nets the round had not touched and which has no new cell beside it. The cell is now in flow/eco_reroute.txt, and the stage restarts the router itself, at most three times, after taking the wires off every net of a cell that a DRT-1231 names (commit e1b5b68).
+
+The second run (commit e1b5b68) routed 1,506 nets:
+
+=====  ==========  =======  =========
+pass   violations  minutes  peak (GB)
+=====  ==========  =======  =========
+0      17,794      49.7     41.4
+1      2,835       45.4     43.0
+=====  ==========  =======  =========
+
+Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. That restart had not ended when this record was written, and the second round, sign-off and the project's checks have not run on the ECO layout. No figure after the repair in this record is therefore routed.
+
+Both pins that stopped the router in this layout are data pins of SDFHx1 (D and SI), where the earlier layout's were scan enable pins (SE) of the same cell, and all of them were on nets that the round had not touched. Rerouting every scan enable net cured the SE case there. The D and SI pins have many more nets, so the same cure would route most of the block again. The cause is not traced. Pin access in the ECO session is computed anew for every instance, and the pins of SDFHx1 sit on the lowest tracks of their row, so an access point that the session picks can differ from the one that the old wire reaches, but no log line shows that.
+
+Run times
+---------
+
+The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. Why the router keeps that memory is not traced.
+
+Not run
+-------
+
+The second round (make eco-hold), the ECO layout's GDS, sign-off on it and the project's checks on it. The clock repair's effect on slew and on latency is not measured.

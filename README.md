@@ -11,10 +11,11 @@ The picture shows the placed database of commit 837261d: the twelve macros in gr
 
 The block is not signed off. Two layouts stand:
 
-* The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. Those rows stand in signoff/pending.
-* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. The ECO stages (make eco, make eco-timing) were written for the layout of 6ffb5f1 and have not been run on this one.
+* The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` (the second ECO stage of that commit's scripts) judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. Those rows stand in signoff/pending.
+* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. `make views` has written its hand-off views before any ECO: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF (each read back against the LEF), the SDC of each mode and the pin file.
+* The ECO stage, rewritten for that layout (commit e1b5b68, runs/eco_fourth.rst), runs in two rounds. The first repairs the clock nets over 56 ps at SS on sign-off's extraction (43 repeaters, 5 driver copies), data-net slew (91 buffers) and hold (346 buffers), and reroutes 1,506 nets. Its router reached 2,835 violations after two passes (95 minutes, 43 GB) and was then stopped by DRT-1231 at the SI pin of a scan flop on an untouched net, after an earlier run had stopped at a D pin. The stage restarts the router after such a stop, and that restart had not ended at this commit. No ECO of this layout has been routed, streamed or judged by sign-off, and the second round has not run.
 
-The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48% (runs/final_placement.rst). It has not been routed in detail.
+The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48%, with the 8 threads of the base revision's stamps giving the same figures as the earlier 4-thread run (runs/final_placement.rst, commit 452fd99). Its detailed route was stopped in its second pass to free the machine for the base revision's ECO, so it has not been routed in detail.
 
 ## Targets and results
 
@@ -49,9 +50,17 @@ signoff/pending lists every check that failed in the full sign-off run of the la
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis, floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, the hand-off views (make views-files ECO=1), and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, and its placement, clock tree and global route in the base outline at 46.41%.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
 
-Open: an ECO stage for the layout of 837261d (3 spacing violations, hold -16.0 ps, the clock slew of the tree's upper nets), since the existing ECO stages were written for the layout of 6ffb5f1; the clock-tree stage's slew repair, which leaves the port net out and leaves one long net above the buffers it adds; a `make signoff` from a clean checkout in one go, which has never been run; the clock slew, hold and electrical rows of signoff/pending, which the new clock tree addresses but no sign-off run has judged yet; the final revision's detailed route, ECO, sign-off and views. The final bench has no random recycling run yet: the mark rows of slots that the directed runs do not use leave mutants 98, 101 and 102 alive, which ports can reach. DRT-1231 at the scan enable pins of SDFHx1 in ECO routing was not traced beyond its likely cause (the pin is a 1 um M2 shape on the first M2 track of its row, so the router's access to it depends on the wires around it).
+Open:
+
+* The ECO rounds of the layout of 837261d: the first round's router was stopped twice by DRT-1231 at data pins of SDFHx1 (D, then SI) on nets that the round had not touched, and its restart had not ended at this commit; the second round, the ECO layout's GDS and views, sign-off and the project's checks on it have not run. An ECO round takes about two hours at 41 to 43 GB, because the router's first pass visits every tile.
+* Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO stage gives it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected, and read setup +4.4 ps on the base layout.
+* The clock-tree stage's slew repair works on placement estimates and leaves the port net and some long upper nets slow once routed (45 tree pins over 64 ps at SS on sign-off's extraction); the ECO's repeaters stand in for a fix in the tree, which would change every layout.
+* The clock slew, hold and electrical rows of signoff/pending still describe the layout of 6ffb5f1; the layout of 837261d has had only a partial sign-off run.
+* The final revision's detailed route, ECO, sign-off and views, and release 1.0. `make signoff` (both revisions from a clean checkout) has never run, and at about 3.5 hours a detailed route and 2 hours an ECO round, one revision fills a session.
+* The final revision's reference model follows only a restricted random recycling run: it lets two recycles of one slot happen in either order and lets a drain test wait past a later word of the same path, both looser than the specification, so the random run keeps its flagged words apart and at most three paths marked.
+* DRT-1231 and the router's 36 to 43 GB are not traced to their cause inside the router, and there is no 'tool:' row for them.
 
 ## Tools
 
@@ -77,8 +86,8 @@ Other targets:
 | make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for setup and hold, with eco_hold.odb and eco_hold.gds |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
-| make views | the base revision's hand-off views in build/rqpg/views (ECO=1 takes the layout through both ECO rounds and writes them from eco_hold.odb): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
-| make signoff | both revisions from a clean checkout to GDS and their views, then `signoff run` and the project's own checks on each (SIGNOFF_FLAGS=--release for the release run); the stage stamps include the thread count (THREADS), whose default of 8 built the layouts; any other count, on this or any target that reads a layout, builds the clock tree and the routing again |
+| make views | the base revision's hand-off views in build/rqpg/views, from eco_hold.odb after both ECO rounds (ECO=0 writes them from the routed layout, final.odb, as for the views of 837261d's layout): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
+| make signoff | both revisions from a clean checkout to GDS, through both ECO rounds, and their views, then `signoff run` and the project's own checks on each (SIGNOFF_FLAGS=--release for the release run); the stage stamps include the thread count (THREADS), whose default of 8 built the layouts; any other count, on this or any target that reads a layout, builds the clock tree and the routing again |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
