@@ -41,9 +41,9 @@ pass   violations  minutes  peak (GB)
 1      2,835       45.4     43.0
 =====  ==========  =======  =========
 
-Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. That restart had not ended when this record was written, and the second round, sign-off and the project's checks have not run on the ECO layout. No figure after the repair in this record is therefore routed.
+Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. The restarted first pass ended with 20,634 violations after 40 minutes, more than the first run's 17,794, so a restart in the session costs about a fresh round. That restart was in its second pass when this record was written, and the second round, sign-off and the project's checks have not run on the ECO layout. No figure after the repair in this record is therefore routed.
 
-Both pins that stopped the router in this layout are data pins of SDFHx1 (D and SI), where the earlier layout's were scan enable pins (SE) of the same cell, and all of them were on nets that the round had not touched. Rerouting every scan enable net cured the SE case there. The D and SI pins have many more nets, so the same cure would route most of the block again. The cause is not traced. Pin access in the ECO session is computed anew for every instance, and the pins of SDFHx1 sit on the lowest tracks of their row, so an access point that the session picks can differ from the one that the old wire reaches, but no log line shows that.
+Both pins that stopped the router in this layout are data pins of SDFHx1 (D and SI), where the earlier layout's were scan enable pins (SE) of the same cell, and all of them were on nets that the round had not touched. Rerouting every scan enable net cured the SE case there. The D and SI pins have many more nets, so the same cure would route most of the block again. The SI-pin cell abuts clock_split9951 (BUFx8), whose input net the clock repair changed and rerouted; the D-pin cell has no changed neighbour within 2 um. The cause is not traced. Pin access in the ECO session is computed anew for every instance, and the pins of SDFHx1 sit on the lowest tracks of their row, so an access point that the session picks can differ from the one that the old wire reaches, but no log line shows that.
 
 Run times
 ---------
