@@ -404,6 +404,70 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $scan_enable_nets untouched scan enable nets routed again"
 
+# pins grazed by a tile edge
+# The router works in tiles of seven gcells and shifts them by whole gcells from pass to pass. A pin that crosses a
+# gcell line by a few nm, with an old wire ending in that sliver and its access point on the other side, enters a
+# tile that holds none of its access points, and the router stops with DRT-1231. The nets of such pins lose their
+# wires so that the router connects them afresh.
+set gcell_grid [$block getGCellGrid]
+set gcell_step [expr {[lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0]}]
+set sliver 18
+set grazed_nets [dict create]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set points {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint] 0 1]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set access [lindex [$iterm getPrefAccessPoints] 0]
+        if {$access eq ""} {
+            continue
+        }
+        set inst [$iterm getInst]
+        lassign [$inst getOrigin] origin_x origin_y
+        lassign [$access getPoint] access_x access_y
+        switch [$inst getOrient] {
+            R0 {set access [list [expr {$origin_x + $access_x}] [expr {$origin_y + $access_y}]]}
+            MX {set access [list [expr {$origin_x + $access_x}] [expr {$origin_y - $access_y}]]}
+            MY {set access [list [expr {$origin_x - $access_x}] [expr {$origin_y + $access_y}]]}
+            R180 {set access [list [expr {$origin_x - $access_x}] [expr {$origin_y - $access_y}]]}
+            default {error "eco: [$inst getName] has orientation [$inst getOrient]"}
+        }
+        set box [$iterm getBBox]
+        set low [list [$box xMin] [$box yMin]]
+        set high [list [$box xMax] [$box yMax]]
+        foreach point $points {
+            if {[lindex $point 0] < [lindex $low 0] || [lindex $point 0] > [lindex $high 0] ||
+                [lindex $point 1] < [lindex $low 1] || [lindex $point 1] > [lindex $high 1]} {
+                continue
+            }
+            foreach axis {0 1} {
+                set value [lindex $point $axis]
+                set lo [lindex $low $axis]
+                set hi [lindex $high $axis]
+                set ap [lindex $access $axis]
+                set line_up [expr {($hi / $gcell_step) * $gcell_step}]
+                set line_down [expr {(($lo + $gcell_step - 1) / $gcell_step) * $gcell_step}]
+                if {($ap < $line_up && $line_up <= $value && $hi - $line_up <= $sliver) ||
+                    ($value <= $line_down && $line_down < $ap && $line_down - $lo <= $sliver)} {
+                    dict set grazed_nets [$net getName] $net
+                }
+            }
+        }
+    }
+}
+dict for {name net} $grazed_nets {
+    dict set touched $name $net
+}
+puts "eco: [dict size $grazed_nets] untouched nets with a pin grazed by a gcell line routed again"
+
 # Cells listed in flow/eco_reroute.txt stopped an earlier run of this stage with DRT-1231, and every net on them
 # is routed again.
 set reroute_file flow/eco_reroute.txt

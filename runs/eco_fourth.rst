@@ -43,7 +43,21 @@ pass   violations  minutes  peak (GB)
 
 Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. The restarted first pass ended with 20,634 violations after 40 minutes, more than the first run's 17,794, so a restart in the session costs about a fresh round. That restart was in its second pass when this record was written, and the second round, sign-off and the project's checks have not run on the ECO layout. No figure after the repair in this record is therefore routed.
 
-Both pins that stopped the router in this layout are data pins of SDFHx1 (D and SI), where the earlier layout's were scan enable pins (SE) of the same cell, and all of them were on nets that the round had not touched. Rerouting every scan enable net cured the SE case there. The D and SI pins have many more nets, so the same cure would route most of the block again. The SI-pin cell abuts clock_split9951 (BUFx8), whose input net the clock repair changed and rerouted; the D-pin cell has no changed neighbour within 2 um. The cause is not traced. Pin access in the ECO session is computed anew for every instance, and the pins of SDFHx1 sit on the lowest tracks of their row, so an access point that the session picks can differ from the one that the old wire reaches, but no log line shows that.
+Cause of DRT-1231
+-----------------
+
+The router works in tiles of seven gcells (3.99 um) and shifts the tiles by whole gcells from pass to pass. Its log does not print the shifts; the tile edges below assume shifts of 0, 2 and 5 gcells in the first three passes, and each of them falls inside the stopped pin. When a tile is set up, a net that already has wires takes in every pin on which one of its wire ends or vias lies inside the tile, and the router then stops with DRT-1231 if none of that pin's access points lies inside the tile as well. Both stops of this layout are of that kind, read from final.odb:
+
+==========================================  ====  ===============  =====================  ==================
+pin                                         pass  tile edge (um)   pin extent (um)        access point (um)
+==========================================  ====  ===============  =====================  ==================
+u_csr.g_dest[1].g_ipv6[1].ipv6[21] D        0     x = 163.590      163.580 to 163.732     x = 163.701
+u_segmenter.current_va[14] SI               2     x = 260.490      260.363 to 260.492     x = 260.397
+==========================================  ====  ===============  =====================  ==================
+
+The M2 shapes of SDFHx1's D and SI pins reach past a gcell line by 10 and 2 nm. The SI net's old M2 wire runs along the pin and has a point at x = 260.490, on the tile edge, where the full route had split it. That point puts the pin into the tile to the right, whose only piece of the pin is 2 nm wide and holds no access point. A fresh pin access on the unchanged layout (pin_access, 5.5 minutes) gave the same preferred access point at all 75,405 scan-flop pins, so the access points do not move between sessions. What differs in an ECO session is that untouched nets enter it with the full route's wires and their split points.
+
+The stage now takes the wires off every untouched net with a pin that a gcell line crosses by at most 18 nm (half an M2 pitch), where a wire point lies in that sliver and the pin's access point lies beyond the line. On final.odb that is 1,803 nets, both stopped nets among them; a Python reading of the same rule over the seven tile offsets gave the same 1,803 nets. The nets of every scan enable pin are still routed again, as the cure of the earlier layout. The router's rule is a fault of the installed router, so it stays listed, with this stage as the stand-in.
 
 Run times
 ---------
