@@ -520,7 +520,7 @@ scan_en selects shift. In shift mode both clocks run at 100 MHz and the port bud
 Each clk_core chain covers a horizontal strip of the block with an equal share of the flops, running west along the lower half of its strip and back east along the upper half, so both of its ends lie near the scan ports on the east edge.
 In the placement of the 44% outline chain 0 holds 84 flops and chains 1 to 15 hold 14,997 flops, 999 or 1,000 each, so one load of the longest chain takes about 10 us at 100 MHz.
 
-Every clock gate is an rqpg_clock_gate instance (ICGx2_ASAP7_75t_L).
+Every clock gate is an rqpg_clock_gate instance (ICGx2_ASAP7_75t_L), which the clock-tree stage may upsize to ICGx4 or ICGx5.
 The datapath has one gate for each wide register group, gated by its load enable, and every regfile port and staging macro has its own gate, gated by its port enable.
 rqpg_csr has one gate for each stored configuration or destination word (120 gates), enabled by a write of that word or by the reset, so those flops need no hold multiplexer.
 scan_en drives the test enable of every gate, so every flop and macro receives the clock during shift.

@@ -145,7 +145,8 @@ global_route -start_incremental
 # loads that stand within 30 um of each other. A net whose loads all stand nearer, but which is still slow, is
 # split in two: a copy of its driver, on the same input, takes the half of the loads that lie further out. A
 # repeater replaces about as much wire delay as it adds, and a copy adds no level, so the latency changes little.
-# The slews are read before any other repair, on sign-off's extraction alone.
+# The slews are read before any other repair, on the round's extraction alone. Both rounds repair the clock, since
+# the first round's new clock wires leave a few pins slow that only its own extraction shows.
 set clock_slew_target [expr {$clock_slew_limit - 8}]
 set far_reach 40
 set group_reach 30
@@ -160,11 +161,21 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# A macro's clock pin can lie 30 um from the macro's centre, so the second round places a macro load at its pin.
+proc load_center {iterm} {
+    global round
+    if {$round == 2 && [[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [inst_center [$iterm getInst]]
+}
+
 proc centroid {iterms} {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
-        lassign [inst_center [$iterm getInst]] x y
+        lassign [load_center $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
@@ -200,7 +211,7 @@ proc drive_loads {master input_net loads name location} {
 
 set slow_nets {}
 foreach net [$block getNets] {
-    if {$round != 1 || [$net isSpecial]} {
+    if {[$net isSpecial]} {
         continue
     }
     set loads [clock_loads $net]
@@ -216,9 +227,8 @@ foreach net [$block getNets] {
 # repair
 # Sign-off's extraction reads a few percent above the flow's own on some nets, hence the slew and capacitance
 # margins. Hold is repaired with HB delay cells allowed.
-if {$round == 1} {
-    repair_design -slew_margin 10 -cap_margin 10
-} else {
+repair_design -slew_margin 10 -cap_margin 10
+if {$round == 2} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 unset_dont_use {HB*xp67_ASAP7_75t_*}
@@ -232,6 +242,37 @@ puts [exec cat $report_dir/${output}_repaired.rpt]
 set repeaters 0
 set copies 0
 set clock_cells {}
+set clock_prefix [dict get {1 clock 2 clock_hold} $round]
+
+# A halfway point inside a macro sends the repeater wherever the legalizer finds room: the first round's
+# clock_repeater_4 ended 18 um off its wire, beside its driver, and left the macro's clock pin at 86.9 ps at TT. The
+# second round puts such a repeater 1 um beyond the macro's halo at the nearest edge. The first round's layout was
+# built without this.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set macro_clearance [expr {round(3.0 * $dbu)}]
+
+proc outside_macros {location} {
+    global macro_boxes macro_clearance
+    lassign $location x y
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set edges [list [list [expr {$x - $x0}] [list [expr {$x0 - $macro_clearance}] $y]] \
+                       [list [expr {$x1 - $x}] [list [expr {$x1 + $macro_clearance}] $y]] \
+                       [list [expr {$y - $y0}] [list $x [expr {$y0 - $macro_clearance}]]] \
+                       [list [expr {$y1 - $y}] [list $x [expr {$y1 + $macro_clearance}]]]]
+        return [lindex [lsort -integer -index 0 $edges] 0 1]
+    }
+    return $location
+}
 foreach entry $slow_nets {
     lassign $entry net loads worst
     set driver [$net getFirstOutput]
@@ -244,7 +285,7 @@ foreach entry $slow_nets {
     set far {}
     set near {}
     foreach iterm $loads {
-        if {[distance $origin [inst_center [$iterm getInst]]] > $far_reach * $dbu} {
+        if {[distance $origin [load_center $iterm]] > $far_reach * $dbu} {
             lappend far $iterm
         } else {
             lappend near $iterm
@@ -253,11 +294,11 @@ foreach entry $slow_nets {
 
     if {[llength $far] > 0} {
         while {[llength $far] > 0} {
-            set seed [inst_center [[lindex $far 0] getInst]]
+            set seed [load_center [lindex $far 0]]
             set group {}
             set rest {}
             foreach iterm $far {
-                if {[distance $seed [inst_center [$iterm getInst]]] <= $group_reach * $dbu} {
+                if {[distance $seed [load_center $iterm]] <= $group_reach * $dbu} {
                     lappend group $iterm
                 } else {
                     lappend rest $iterm
@@ -266,7 +307,10 @@ foreach entry $slow_nets {
             set far $rest
             lassign [centroid $group] x y
             set location [list [expr {([lindex $origin 0] + $x) / 2}] [expr {([lindex $origin 1] + $y) / 2}]]
-            set name clock_repeater_$repeaters
+            if {$round == 2} {
+                set location [outside_macros $location]
+            }
+            set name ${clock_prefix}_repeater_$repeaters
             lappend clock_cells [drive_loads $repeater_cell $net $group $name $location]
             incr repeaters
             puts [format "eco: %s drives %d load(s) of %s (%.1f ps) from %.1f um away" $name [llength $group] \
@@ -276,11 +320,11 @@ foreach entry $slow_nets {
     }
 
     # the outer half of the loads, along the longer side of their box
-    set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
-    set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+    set xs [lmap iterm $loads {lindex [load_center $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [load_center $iterm] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [inst_center [$iterm getInst]] $axis]}]]
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [load_center $iterm] $axis]}]]
     set half [expr {[llength $ordered] / 2}]
     set low [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}]
     set high [lmap item [lrange $ordered $half end] {lindex $item 0}]
@@ -300,7 +344,7 @@ foreach entry $slow_nets {
         puts "eco: [$net getName] at [format %.1f $worst] ps is driven by $master and stays"
         continue
     }
-    set name clock_copy_$copies
+    set name ${clock_prefix}_copy_$copies
     lappend clock_cells [drive_loads $master $input_net $outer $name [centroid $outer]]
     incr copies
     puts [format "eco: %s (%s) takes %d of the %d loads of %s (%.1f ps)" $name $master [llength $outer] \
@@ -387,13 +431,14 @@ close $drc_file
 puts "eco: $drc_nets nets of the last routing violations routed again"
 
 # scan enable nets
-# On the layout of an earlier tree, ECO routing stopped with DRT-1231 (a pin without an access point) at the scan
-# enable pin of SDFHx1 on nets that the round had not touched. That pin is a short M2 shape on the first M2 track
-# of its row, so its access depends on the old wires around it. Every net that reaches a scan enable pin is
-# therefore routed again as well, which stopped it there.
+# On the layout of an earlier tree, ECO routing stopped with DRT-1231 at scan enable pins of SDFHx1 on nets that the
+# round had not touched, and routing every scan enable net again stopped it there. The cause is handled below (pins
+# grazed by a tile edge). The first round still routes these nets again, as its recorded layout was built. The
+# second keeps their wires, because the first round's new wires on these long nets came out slower (up to 367 ps at
+# SE pins against 320 ps) than the extraction that its slew repair had read.
 set scan_enable_nets 0
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {$round != 1 || ![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
     set iterm [$inst findITerm SE]

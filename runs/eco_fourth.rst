@@ -23,7 +23,7 @@ What the first round does
 - Clock nets. A clock net with a load over 56 ps at SS on sign-off's extraction (8 ps below the 64 ps limit) is repaired. A load more than 40 um from its driver gets a BUFx16f halfway, shared with the far loads within 30 um of it. A net whose loads all lie nearer is split: a copy of its driver on the same input takes the outer half of the loads. The repeaters replace about as much wire delay as they add, and a copy adds no level. 35 nets get 43 repeaters and 5 copies. Two single-load nets of path bank 3's gates (58.6 and 60.7 ps) stay, since neither rule applies.
 - Data nets. repair_design with 10% slew and capacitance margins buffers 88 nets (91 buffers, 3 resized cells). Before it, 269 pins were over their limits at SS, most of them inputs on high-fanout select and scan enable nets at up to 424 ps against 320 ps.
 - Hold. repair_timing with the HB delay cells, 6 ps of margin and 10 ps of setup margin inserts 346 buffers for 467 endpoints (-23.0 ps to +6.0 ps).
-- Routing. New and resized cells (488) keep a free site on each side and are legalized among locked cells (largest move 18.5 um). The nets of every changed cell, the 3 nets of the routing stage's last violations and every net that reaches a scan enable pin (551 untouched) lose their wires, 1,502 nets in all, and global routing runs incrementally before the detailed router.
+- Routing. New and resized cells (488) keep a free site on each side and are legalized among locked cells (largest move 18.5 um). The nets of every changed cell, the 3 nets of the routing stage's last violations and every net that reaches a scan enable pin (551 untouched) lose their wires, 1,502 nets in all, and global routing runs incrementally before the detailed router. The third run added the nets of pins grazed by a tile edge (see below), 3,278 nets in all.
 
 The session's timing after the clock changes is not meaningful, because a net made in the session has no wire until it is routed. That is why the second round repairs again on its own extraction.
 
@@ -41,7 +41,7 @@ pass   violations  minutes  peak (GB)
 1      2,835       45.4     43.0
 =====  ==========  =======  =========
 
-Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. The restarted first pass ended with 20,634 violations after 40 minutes, more than the first run's 17,794, so a restart in the session costs about a fresh round. That restart was in its second pass when this record was written, and the second round, sign-off and the project's checks have not run on the ECO layout. No figure after the repair in this record is therefore routed.
+Six minutes into the third pass the router stopped again with DRT-1231, now on the SI pin of u_segmenter.current_va[14], another scan flop on nets that the round had not touched. The stage took the wires off that cell's nets and restarted the router in the same session, which began its first pass again from the 2,835 violations, holding 39.5 GB from the start. The restarted first pass ended with 20,634 violations after 40 minutes, more than the first run's 17,794, so a restart in the session costs about a fresh round. The session died in that restart's second pass, and the round left no layout.
 
 Cause of DRT-1231
 -----------------
@@ -59,6 +59,72 @@ The M2 shapes of SDFHx1's D and SI pins reach past a gcell line by 10 and 2 nm. 
 
 The stage now takes the wires off every untouched net with a pin that a gcell line crosses by at most 18 nm (half an M2 pitch), where a wire point lies in that sliver and the pin's access point lies beyond the line. On final.odb that is 1,803 nets, both stopped nets among them; a Python reading of the same rule over the seven tile offsets gave the same 1,803 nets. The nets of every scan enable pin are still routed again, as the cure of the earlier layout. The router's rule is a fault of the installed router, so it stays listed, with this stage as the stand-in.
 
+Third run
+---------
+
+The third run (commit 9e2c143) took the wires off 3,278 nets: 1,506 as before and 1,770 with a grazed pin (the rest of the 1,803 were touched anyway). It routed clean, with no DRT-1231, in 2 hours 40 minutes:
+
+=====  ==========  =======  =========
+pass   violations  minutes  peak (GB)
+=====  ==========  =======  =========
+0      24,102      42.5     41.0
+1      3,338       46.8     42.9
+2      2,494       29.0     43.4
+3      129         22.9     43.4
+4      12          8.9      43.4
+5      0           10.4     43.4
+=====  ==========  =======  =========
+
+The stage's own extraction then read setup +2.7 ps and hold -15.3 ps at SS, 6 clock pins over 64 ps at SS (worst 90.9 ps) against 45 before, and 59 data pins over 320 ps, all but two of them scan enable inputs. The GDS check passed (819,938 instances of 111 masters).
+
+Sign-off of the first round
+---------------------------
+
+``signoff run signoff/rqpg.toml -D layout=eco --record`` (build/signoff/rqpg-eco, 29 minutes at -j 8) ended SIGNOFF OPEN with 25 checks passing. Routing, DRC, LVS, antennas within routing, placement, the grid, IR drop, power, macros, equivalence, gate-level simulation, crossings and constraints pass. The signoff/pending rows of the earlier layout still applied at that run, so the three open checks are misses:
+
+=================================  ===================================================  ====================================================
+check                              before the ECO (partial run of the routed layout)     first round's layout
+=================================  ===================================================  ====================================================
+setup at SS                        +4.4 ps                                              +2.7 ps
+hold                               -22.5 ps at SS (1 endpoint), -14.3 ps at FF (90)     -4.9 ps at TT (2 endpoints), -13.2 ps at FF (14)
+register clock pins over 60 ps TT  2 of 15,093, worst 67.8 ps                           3 of 15,093, worst 61.8 ps
+slew over 320 ps                   269 pins at SS (the stage's reading)                 34 at SS, 38 at TT, 59 at FF, worst 354 ps at SS
+port registers from mean at SS     40.6 ps                                              50.1 ps (limit 55.6 ps)
+IR drop, VDD                       \-                                                   1.93%
+power at TT                        \-                                                   71.63 mW
+=================================  ===================================================  ====================================================
+
+The worst hold path runs from u_header_builder.g_entry[1].word[570] (QN) to the SI pin of u_header_builder.checksum_sum_3[3], a scan path. The slew misses are the scan enable inputs of u_packet_assembler.previous_beat and u_payload_buffer.g_skid registers. The round's slew repair had buffered those nets on sign-off's extraction, and the round then routed every scan enable net again, as the cure for DRT-1231 on the earlier layout required, so the new wires were never repaired. The clock misses are CSR register clock pins on gated-clock leaf nets. The clock repair moved the latency of some port registers, and their spread from the mean grew from 40.6 to 50.1 ps at SS, inside the limit but past the 40 ps aimed at.
+
+The project's checks on eco.odb (make checks check-floorplan, build/checks_eco):
+
+==================  =========================================================================================
+check               result
+==================  =========================================================================================
+four-state          pass, 1,682 samples
+SLVT share          pass, 4.04%
+utilization         44.07% reported (placed database), no ceiling for the base revision
+scan shift          pass, 16 chains, 3,095 bits compared, after the fix below
+clock slew          fail: the clock pin of u_payload_buffer.g_bank[1].g_half[1].u_sram.u_macro at 86.9 ps (TT), the only pin over 64 ps at TT and FF (74 at TT before the ECO); 27 readings over at SS, worst 90.9 ps at that pin, then the path-select banks' clock-gate outputs at up to 78.2 ps
+floorplan           pass
+==================  =========================================================================================
+
+The scan shift simulation first failed to compile: the clock-tree stage of 837261d gives 20 clock gates the stronger ICGx5, and the bench's own clock-gate model covered only ICGx2. tests/cases/clock_gates.sv now models every ICG size of the L and SL libraries.
+
+The macro pin's net is driven by clock_repeater_4, which the round put halfway between the clock gate and the macro's clock pin. Halfway lies inside the macro (197.9 to 231.1 um by 43.2 to 90.0 um), and the legalizer moved the repeater 18 um to the macro's east side next to its driver, so it drives 50 um of wire to the pin.
+
+Second round
+------------
+
+The second round (make eco-hold, scripts after 9e2c143) was changed in four ways after reading the first round's results. Each change leaves the first round's steps as they ran, so the first round's stamp in the build cache was rewritten to the new script by hand instead of running the round again.
+
+- It keeps the wires of scan enable nets, so that its slew repair holds.
+- It repairs the clock too, on its own extraction.
+- It runs the slew repair as well as the setup repair.
+- A repeater whose halfway point falls inside a macro goes 1 um beyond the macro's halo at the nearest edge, and a macro load is placed at its pin rather than at the macro's centre.
+
+On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeaters and 3 driver copies, among them clock_hold_repeater_7 for the macro's clock pin, 48.2 um from its driver. It buffered 19 data nets (11 buffers), raised setup to +11.7 ps and hold from -15.3 to +6.0 ps with 153 hold buffers, and took the wires off 1,989 nets, 1,629 of them for grazed pins. Those are the session's figures before routing. Neither clock rule applies to a clock gate that drives one near macro pin, so the path-select banks' gates (up to 78.2 ps at their outputs at SS by the project's check) stay as they are. The round was routing when this record was written, so no routed figure of it is given here.
+
 Run times
 ---------
 
@@ -67,4 +133,4 @@ The first pass of an ECO round takes about as long as the first pass of the full
 Not run
 -------
 
-The second round (make eco-hold), the ECO layout's GDS, sign-off on it and the project's checks on it. The clock repair's effect on slew and on latency is not measured.
+The second round's routing, GDS, sign-off and checks.

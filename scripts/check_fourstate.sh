@@ -23,7 +23,7 @@ for name in json.load(open("design.json"))["files"]:
     print(sys.argv[1] + name[len("rtl"):] if name.startswith("rtl/") else name)
 ' "$rtl_dir") || fail "design.json unreadable"
 mapfile -t sources <<< "$design_files"
-sources+=(tb/macros/*.sv tests/cases/ICGx2_ASAP7_75t_L.sv tests/cases/fourstate_tb.sv)
+sources+=(tb/macros/*.sv tests/cases/clock_gates.sv tests/cases/fourstate_tb.sv)
 [ "${#sources[@]}" -gt 4 ] || fail "no design files in design.json"
 for source in "${sources[@]}"; do
     [ -f "$source" ] || fail "$source missing"

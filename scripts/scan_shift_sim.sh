@@ -18,7 +18,7 @@ for tool in openroad yosys iverilog vvp timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$input" ] || fail "$input is missing"
-for source in tb/macros/*.sv tests/cases/ICGx2_ASAP7_75t_L.sv tests/cases/scan_shift_tb.sv; do
+for source in tb/macros/*.sv tests/cases/clock_gates.sv tests/cases/scan_shift_tb.sv; do
     [ -f "$source" ] || fail "$source missing"
 done
 
@@ -188,7 +188,7 @@ yosys -q -l "$work_dir/cells.log" -p "$read_commands write_verilog -noattr $work
 
 # compile and shift
 iverilog -g2012 -o "$work_dir/scan_shift.vvp" -s scan_shift_tb "$work_dir/cells.v" "$work_dir/physical_cells.v" \
-    "$netlist" tb/macros/*.sv tests/cases/ICGx2_ASAP7_75t_L.sv tests/cases/scan_shift_tb.sv \
+    "$netlist" tb/macros/*.sv tests/cases/clock_gates.sv tests/cases/scan_shift_tb.sv \
     > "$work_dir/compile.log" 2>&1 || { tail -5 "$work_dir/compile.log"; fail "iverilog stopped, log $work_dir/compile.log"; }
 if grep -i "sorry" "$work_dir/compile.log" | head -5 | grep .; then
     fail "iverilog cannot simulate a construct, log $work_dir/compile.log"
