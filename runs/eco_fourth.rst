@@ -128,7 +128,7 @@ On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeat
 Run times
 ---------
 
-The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. In the third run the router's first pass held 7 GB at its start, 20 GB after 10% of the tiles, 31 GB after 20% and 38 GB after 30%, and then stayed between 38 and 41 GB to the end of the pass. The growth thus stops after about the first quarter of the tiles, which is the share of one of the four checkerboard batches the router works in, but whether a batch holds its workers' data until it ends, or the allocator keeps freed memory, was not measured. Why the router keeps that memory is not traced.
+The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. In the third run the router's first pass held 7 GB at its start, 20 GB after 10% of the tiles, 31 GB after 20% and 38 GB after 30%, and then stayed between 38 and 41 GB to the end of the pass. The growth thus stops after about the first quarter of the tiles. That would fit a router that keeps the data of a whole checkerboard batch of tiles until the batch ends, or an allocator that keeps freed memory, but neither was measured. Why the router keeps that memory is not traced.
 
 Not run
 -------
