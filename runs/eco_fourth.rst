@@ -123,7 +123,7 @@ The second round (make eco-hold, scripts after 9e2c143) was changed in four ways
 - It runs the slew repair as well as the setup repair.
 - A repeater whose halfway point falls inside a macro goes 1 um beyond the macro's halo at the nearest edge, and a macro load is placed at its pin rather than at the macro's centre.
 
-On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeaters and 3 driver copies, among them clock_hold_repeater_7 for the macro's clock pin, 48.2 um from its driver. It buffered 19 data nets (11 buffers), raised setup to +11.7 ps and hold from -15.3 to +6.0 ps with 153 hold buffers, and took the wires off 1,989 nets, 1,629 of them for grazed pins. Those are the session's figures before routing. Neither clock rule applies to a clock gate that drives one near macro pin, so the path-select banks' gates (up to 78.2 ps at their outputs at SS by the project's check) stay as they are. The round was routing when this record was written, so no routed figure of it is given here.
+On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeaters and 3 driver copies, among them clock_hold_repeater_7 for the macro's clock pin, 48.2 um from its driver. It buffered 19 data nets (11 buffers), raised setup to +11.7 ps and hold from -15.3 to +6.0 ps with 153 hold buffers, and took the wires off 1,989 nets, 1,629 of them for grazed pins. Those are the session's figures before routing. Neither clock rule applies to a clock gate that drives one near macro pin, so the path-select banks' gates (up to 78.2 ps at their outputs at SS by the project's check) stay as they are. When this record was written, its router had ended three passes with no DRT-1231 (9,400, 1,372 and 1,171 violations in 40, 44 and 19 minutes, peak 43.6 GB) and was in its fourth, so no routed figure of the round is given here.
 
 Run times
 ---------

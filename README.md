@@ -13,7 +13,7 @@ The block is not signed off. Two routed layouts stand, and the second ECO round 
 
 * The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` (the second ECO stage of that commit's scripts) judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. signoff/pending described those misses until the rows of the first ECO round of the current scripts replaced them.
 * The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. `make views` has written its hand-off views before any ECO: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF (each read back against the LEF), the SDC of each mode and the pin file.
-* The ECO stage, rewritten for that layout (runs/eco_fourth.rst), runs in two rounds. Its router had stopped twice with DRT-1231, and the cause is now traced: a pin that a gcell line crosses by a few nm, with an old wire ending in that sliver, enters a router tile that holds none of its access points. The stage takes the wires off such nets (1,770), and the first round (commit 9e2c143) then routed clean in 2 hours 40 minutes at a 43.4 GB peak after repairing 35 clock nets (43 repeaters, 5 driver copies), data-net slew (91 buffers) and hold (346 buffers). A full `signoff run -D layout=eco` judged it: SIGNOFF OPEN, 25 checks pass, routing, DRC and LVS clean, setup +2.7 ps, hold -13.2 ps at FF over 14 endpoints, 3 register clock pins at up to 61.8 ps at TT (60 ps allowed), 34 scan enable inputs over 320 ps at SS (worst 354 ps), port registers within 50.1 ps of their mean at SS. The project's checks pass on it except the clock-slew check (one macro clock pin at 86.9 ps at TT against 64 ps). The second round (make eco-hold), changed to repair those misses, was routing at this commit and has no routed figure.
+* The ECO stage, rewritten for that layout (runs/eco_fourth.rst), runs in two rounds. Its router had stopped twice with DRT-1231, and the cause is now traced: a pin that a gcell line crosses by a few nm, with an old wire ending in that sliver, enters a router tile that holds none of its access points. The stage takes the wires off such nets (1,770), and the first round (commit 9e2c143) then routed clean in 2 hours 40 minutes at a 43.4 GB peak after repairing 35 clock nets (43 repeaters, 5 driver copies), data-net slew (91 buffers) and hold (346 buffers). A full `signoff run -D layout=eco` judged it: SIGNOFF OPEN, 25 checks pass, routing, DRC and LVS clean, setup +2.7 ps, hold -13.2 ps at FF over 14 endpoints, 3 register clock pins at up to 61.8 ps at TT (60 ps allowed), 34 scan enable inputs over 320 ps at SS (worst 354 ps), port registers within 50.1 ps of their mean at SS. The project's checks pass on it except the clock-slew check (one macro clock pin at 86.9 ps at TT against 64 ps). The second round (make eco-hold), changed to repair those misses, was in its router's fourth pass at this commit (1,171 violations after the third, no DRT-1231) and has no routed figure.
 
 The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48%, with the 8 threads of the base revision's stamps giving the same figures as the earlier 4-thread run (runs/final_placement.rst, commit 452fd99). Its detailed route was stopped in its second pass to free the machine for the base revision's ECO, so it has not been routed in detail.
 
