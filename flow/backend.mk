@@ -40,6 +40,7 @@ backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
 # The ECO stage's parasitics follow from the routed layout and are not hashed: each extraction dates its file.
 backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt $(STAGE_DIR)/reports/route_drc.rpt
 backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
+backend_inputs_eco_vt := flow/load.tcl flow/eco_vt.tcl
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp
@@ -47,8 +48,9 @@ backend_before_route := $(STAGE_DIR)/route_global.stamp
 backend_before_gds := $(STAGE_DIR)/route.stamp
 backend_before_eco := $(STAGE_DIR)/gds.stamp
 backend_before_eco_hold := $(STAGE_DIR)/eco.stamp
+backend_before_eco_vt := $(STAGE_DIR)/eco_hold.stamp
 
-.PHONY: cts route_global route gds eco eco-hold backend-hash
+.PHONY: cts route_global route gds eco eco-hold eco-vt backend-hash
 .PRECIOUS: $(STAGE_DIR)/%.stamp
 
 backend-hash:
@@ -59,8 +61,9 @@ route: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 eco: $(STAGE_DIR)/eco.gds
 eco-hold: $(STAGE_DIR)/eco_hold.gds
+eco-vt: $(STAGE_DIR)/eco_vt.gds
 
-$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold)): $(STAGE_DIR)/%.stamp: backend-hash
+$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
 	   echo "threads $(THREADS) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
@@ -72,6 +75,7 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/route_global.stamp
 $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/route.stamp
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
 $(STAGE_DIR)/eco_hold.stamp: $(STAGE_DIR)/eco.stamp
+$(STAGE_DIR)/eco_vt.stamp: $(STAGE_DIR)/eco_hold.stamp
 
 # one openroad session: script, log name, environment
 define backend_session
@@ -134,6 +138,12 @@ $(STAGE_DIR)/eco_hold.gds: $(STAGE_DIR)/eco_hold.stamp $(STAGE_DIR)/eco.gds
 	@rm -f $@ $(STAGE_DIR)/eco_hold.odb $(STAGE_DIR)/eco_hold.def
 	$(call backend_session,flow/eco.tcl,eco_hold,ECO_ROUND=2)
 	$(call backend_stream,$(STAGE_DIR)/eco_hold.def,$@)
+
+# the third round, threshold flavors only, on the second round's wires
+$(STAGE_DIR)/eco_vt.gds: $(STAGE_DIR)/eco_vt.stamp $(STAGE_DIR)/eco_hold.gds
+	@rm -f $@ $(STAGE_DIR)/eco_vt.odb $(STAGE_DIR)/eco_vt.def
+	$(call backend_session,flow/eco_vt.tcl,eco_vt)
+	$(call backend_stream,$(STAGE_DIR)/eco_vt.def,$@)
 
 # routing congestion picture of the global route, for the run records
 .PHONY: congestion-map
