@@ -128,7 +128,9 @@ On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeat
 Run times
 ---------
 
-The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. In the third run the router's first pass held 7 GB at its start, 20 GB after 10% of the tiles, 31 GB after 20% and 38 GB after 30%, and then stayed between 38 and 41 GB to the end of the pass. The growth thus stops after about the first quarter of the tiles. That would fit a router that keeps the data of a whole checkerboard batch of tiles until the batch ends, or an allocator that keeps freed memory, but neither was measured. Why the router keeps that memory is not traced.
+The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. In the third run the router's first pass held 7 GB at its start, 20 GB after 10% of the tiles, 31 GB after 20% and 38 GB after 30%, and then stayed between 38 and 41 GB to the end of the pass. The growth thus stops after about the first quarter of the tiles.
+
+The router's log and its public source (OpenROAD's detailed router, its optimization pass and strategy table) account for that curve. In an optimization pass the router sorts its tiles into four checkerboard batches by the parity of their column and row, routes every tile of a batch in parallel, and merges the batch's results into the design only when the whole batch is done. The violation count in the log moves only at those merges: the final revision's stopped route read 0 violations in its first pass at 10% and 20% of the tiles, 9,651 at 30%, 19,296 at 60%, 24,718 at 80% and 37,599 at its end, so the count changes only just after a quarter, a half and three quarters of the tiles and at the end. Every tile of a batch is therefore held until its batch ends, about 750 of the 3,000 tiles of this die at once, whatever the thread count, and the memory climbs over the first batch and is reused by the later ones. The first pass rips up and routes every net in every tile (the first step of its strategy table), which is also why an ECO round's first pass takes as long as the full route's. How the peak divides between the tiles' own data and memory that the allocator keeps was not measured. The router has no setting for the batch size, so the flow cannot lower the peak, and two detailed routes cannot run side by side on this 47 GB machine.
 
 Not run
 -------
