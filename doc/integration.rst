@@ -176,7 +176,7 @@ rqpg_shift.sdc         constraints of the scan shift mode, with constraints/rqpg
 rqpg_pins.txt          the pin file: name, edge, layer and position along the edge in um
 =====================  ===================================================================================
 
-``make views`` writes the base revision's views into build/rqpg/views and ``make final-views`` the final revision's into build/final/rqpg/views. Both take the layout through the three ECO rounds and write the views from the third round's database. With ECO=0 they are written from the routed layout before the ECO rounds.
+``make views`` writes the base revision's views into build/rqpg/views and ``make final-views`` the final revision's into build/final/rqpg/views. Both take the layout through the four ECO rounds and write the views from the fourth round's database. With ECO=0 they are written from the routed layout before the ECO rounds.
 Each Liberty view is written in a session of its own for its corner, from constraints without driving cells, and read back against the LEF.
 The Liberty views include the macros through their typical-only timing views, so the timing of paths through a macro is an estimate at the slow and fast corners.
 `make signoff` builds both revisions and their views from a clean checkout and runs sign-off and the project's checks on each.

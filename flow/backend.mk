@@ -41,6 +41,7 @@ backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
 backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt $(STAGE_DIR)/reports/route_drc.rpt
 backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
 backend_inputs_eco_vt := flow/load.tcl flow/eco_vt.tcl
+backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp
@@ -49,8 +50,9 @@ backend_before_gds := $(STAGE_DIR)/route.stamp
 backend_before_eco := $(STAGE_DIR)/gds.stamp
 backend_before_eco_hold := $(STAGE_DIR)/eco.stamp
 backend_before_eco_vt := $(STAGE_DIR)/eco_hold.stamp
+backend_before_eco_fix := $(STAGE_DIR)/eco_vt.stamp
 
-.PHONY: cts route_global route gds eco eco-hold eco-vt backend-hash
+.PHONY: cts route_global route gds eco eco-hold eco-vt eco-fix backend-hash
 .PRECIOUS: $(STAGE_DIR)/%.stamp
 
 backend-hash:
@@ -62,8 +64,9 @@ gds: $(STAGE_DIR)/final.gds
 eco: $(STAGE_DIR)/eco.gds
 eco-hold: $(STAGE_DIR)/eco_hold.gds
 eco-vt: $(STAGE_DIR)/eco_vt.gds
+eco-fix: $(STAGE_DIR)/eco_fix.gds
 
-$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt)): $(STAGE_DIR)/%.stamp: backend-hash
+$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
 	   echo "threads $(THREADS) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
@@ -76,6 +79,7 @@ $(STAGE_DIR)/gds.stamp: $(STAGE_DIR)/route.stamp
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
 $(STAGE_DIR)/eco_hold.stamp: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco_vt.stamp: $(STAGE_DIR)/eco_hold.stamp
+$(STAGE_DIR)/eco_fix.stamp: $(STAGE_DIR)/eco_vt.stamp
 
 # one openroad session: script, log name, environment
 define backend_session
@@ -144,6 +148,12 @@ $(STAGE_DIR)/eco_vt.gds: $(STAGE_DIR)/eco_vt.stamp $(STAGE_DIR)/eco_hold.gds
 	@rm -f $@ $(STAGE_DIR)/eco_vt.odb $(STAGE_DIR)/eco_vt.def
 	$(call backend_session,flow/eco_vt.tcl,eco_vt)
 	$(call backend_stream,$(STAGE_DIR)/eco_vt.def,$@)
+
+# the fourth round, routed, on the flavor round's layout and the second round's extraction
+$(STAGE_DIR)/eco_fix.gds: $(STAGE_DIR)/eco_fix.stamp $(STAGE_DIR)/eco_vt.gds
+	@rm -f $@ $(STAGE_DIR)/eco_fix.odb $(STAGE_DIR)/eco_fix.def
+	$(call backend_session,flow/eco_fix.tcl,eco_fix)
+	$(call backend_stream,$(STAGE_DIR)/eco_fix.def,$@)
 
 # routing congestion picture of the global route, for the run records
 .PHONY: congestion-map

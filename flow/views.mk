@@ -12,11 +12,11 @@ THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
 
-# The views and sign-off take the layout through the three ECO rounds and read the last one's database. ECO = 0
+# The views and sign-off take the layout through the four ECO rounds and read the last one's database. ECO = 0
 # stops at the routed layout.
 ECO ?= 1
-views_layout := $(if $(filter 1,$(ECO)),eco_vt,final)
-layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold eco-vt)
+views_layout := $(if $(filter 1,$(ECO)),eco_fix,final)
+layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold eco-vt eco-fix)
 
 VIEWS_DIR ?= $(STAGE_DIR)/views
 VIEWS_DB ?= $(STAGE_DIR)/$(views_layout).odb

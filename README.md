@@ -86,10 +86,11 @@ Other targets:
 | make cts, make route_global, make route, make gds | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check |
 | make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing |
 | make eco-vt | the third ECO round on the second one's database and extraction: the driver of every clock net with a pin over 62 ps at SS is set to its SLVT twin, which has the same footprint and pins, so no wire changes; eco_vt.odb and eco_vt.gds |
+| make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, then setup and hold repair; eco_fix.odb and eco_fix.gds |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
-| make views | the base revision's hand-off views in build/rqpg/views, from eco_vt.odb after the three ECO rounds (ECO=0 writes them from the routed layout, final.odb, as for the views of 837261d's layout): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
-| make signoff | both revisions from a clean checkout to GDS, through the three ECO rounds, and their views, then `signoff run` and the project's own checks on each (SIGNOFF_FLAGS=--release for the release run); the stage stamps include the thread count (THREADS), whose default of 8 built the layouts; any other count, on this or any target that reads a layout, builds the clock tree and the routing again |
+| make views | the base revision's hand-off views in build/rqpg/views, from eco_fix.odb after the four ECO rounds (ECO=0 writes them from the routed layout, final.odb, as for the views of 837261d's layout): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
+| make signoff | both revisions from a clean checkout to GDS, through the four ECO rounds, and their views, then `signoff run` and the project's own checks on each (SIGNOFF_FLAGS=--release for the release run); the stage stamps include the thread count (THREADS), whose default of 8 built the layouts; any other count, on this or any target that reads a layout, builds the clock tree and the routing again |
 | make check-floorplan | the placed design against the floorplan and scan targets |
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
