@@ -123,7 +123,61 @@ The second round (make eco-hold, scripts after 9e2c143) was changed in four ways
 - It runs the slew repair as well as the setup repair.
 - A repeater whose halfway point falls inside a macro goes 1 um beyond the macro's halo at the nearest edge, and a macro load is placed at its pin rather than at the macro's centre.
 
-On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeaters and 3 driver copies, among them clock_hold_repeater_7 for the macro's clock pin, 48.2 um from its driver. It buffered 19 data nets (11 buffers), raised setup to +11.7 ps and hold from -15.3 to +6.0 ps with 153 hold buffers, and took the wires off 1,989 nets, 1,629 of them for grazed pins. Those are the session's figures before routing. Neither clock rule applies to a clock gate that drives one near macro pin, so the path-select banks' gates (up to 78.2 ps at their outputs at SS by the project's check) stay as they are. When this record was written, its router had ended three passes with no DRT-1231 (9,400, 1,372 and 1,171 violations in 40, 44 and 19 minutes, peak 43.6 GB) and was in its fourth, so no routed figure of the round is given here.
+On the first round's extraction the round gave 12 clock nets over 56 ps 8 repeaters and 3 driver copies, among them clock_hold_repeater_7 for the macro's clock pin, 48.2 um from its driver. It buffered 19 data nets (11 buffers), raised setup to +11.7 ps and hold from -15.3 to +6.0 ps with 153 hold buffers, and took the wires off 1,989 nets, 1,629 of them for grazed pins. Those are the session's figures before routing. Neither clock rule applies to a clock gate that drives one near macro pin, so the path-select banks' gates (up to 78.2 ps at their outputs at SS by the project's check) stay as they are. The session that started it ended in the router's fourth pass. The round was run again from the same scripts (those of 9b94827) in the next session and took 3 hours 16 minutes in all. Its router gave the same first passes and routed clean in seven, with no DRT-1231:
+
+=====  ==========  =======  =========
+pass   violations  minutes  peak (GB)
+=====  ==========  =======  =========
+0      9,400       43.3     41.7
+1      1,372       49.7     43.4
+2      1,171       21.1     43.9
+3      132         19.3     43.9
+4      7           9.6      43.9
+5      7           15.9     43.9
+6      0           29.7     43.9
+=====  ==========  =======  =========
+
+Its own extraction then read setup +12.7 ps and hold -6.8 ps, 9 clock load pins over 64 ps at SS (worst 101.0 ps), and scan enable inputs up to 418 ps. The GDS check passed (819,420 instances of 111 masters).
+
+Third round
+-----------
+
+The misses that the project's clock-slew check found at SS were, apart from the repeater fixed by the second round, the outputs of the clock gates that each drive one macro clock pin (path-select banks, QP-context halves, two payload halves), at 69 to 78 ps. OpenSTA reads such an output slower than the macro pin that it drives (path bank 3's read gate in SLVT: 67.9 ps at the gate, 53.2 ps at the pin). Neither clock rule of the earlier rounds touches a gate with one near load, and a larger gate has another footprint and needs the router. An SLVT cell has the footprint and pin shapes of its LVT twin, so the third round (make eco-vt, flow/eco_vt.tcl) sets the driver of every clock net with a pin over 62 ps at SS to SLVT and keeps every wire. On the second round's layout and extraction it changed 21 cells in 1.5 minutes: the 18 macro clock gates, which went from 68.8 to 78.2 ps down to 59.6 to 67.9 ps, and the drivers of the three nets that feed the second round's driver copies (worst 101.0 ps down to 97.9 ps, see below). Clock nets over 64 ps at SS fell from 21 to 5, and setup from +12.7 to +3.2 ps, because the macros' clocks now arrive earlier. The GDS check passed (113 masters).
+
+Sign-off of the second and third rounds
+---------------------------------------
+
+``signoff run signoff/rqpg.toml -D layout=eco_vt --record`` (build/signoff/rqpg-eco_vt, 27 minutes at -j 8) and the same run on eco_hold (build/signoff/rqpg-eco_hold, at -j 4 beside it) ended SIGNOFF FAIL with 25 checks passing. The failure is the clocks check's demand to remove the pending row for register clock slew, under which nothing failed any more. Routing, DRC, LVS, IR drop, power and the rest pass as before:
+
+=================================  ===================================  ===================================  ==================================
+check                              first round (eco)                    second round (eco_hold)              third round (eco_vt)
+=================================  ===================================  ===================================  ==================================
+setup at SS                        +2.7 ps                              +12.7 ps                             +3.2 ps
+hold                               -13.2 ps at FF (14 endpoints)        -6.8 ps at FF (2), -0.7 ps at TT     -6.8 ps at FF (2), -0.6 ps at TT
+register clock pins at TT          3 over 60 ps, worst 61.8 ps          none over, worst 55.1 ps             none over, worst 55.1 ps
+slew over 320 ps                   34 at SS, worst 354 ps               30 at SS, worst 397 ps               30 at SS, worst 397 ps
+port registers from mean at SS     50.1 ps                              50.5 ps                              50.5 ps
+IR drop, VDD                       1.93%                                1.93%                                1.93%
+power at TT                        71.63 mW                             71.66 mW                             71.67 mW
+cell area                          12,139 um2                           12,162 um2                           12,162 um2
+=================================  ===================================  ===================================  ==================================
+
+The second round's clock repair brought every register clock pin under 60 ps at TT. Two hold endpoints remain, both on the scan path from u_csr.g_dest[15].g_ipv6[1].ipv6[22] to the SI pin of ipv6[27]. The second round moved the launching flop onto the driver copy clock_hold_copy_1 and left the capturing flop on the original leaf net, and the timing of that split could not be seen before routing. The slew misses are scan enable inputs. The worst hang on buffers that the second round's slew repair added (wire15178, BUFx16f, 28 loads, 397 ps at SS), which its placement estimate had put under the limit.
+
+The project's checks on eco_vt.odb (build/checks_eco_vt) pass for four-state, SLVT (4.06%), utilization, scan shift (16 chains, 3,095 bits) and floorplan. The clock-slew check fails with 20 readings over 64 ps at SS and 18 at TT and FF. The worst is the input of clock_hold_copy_0 at 97.9 ps at SS (94.2 ps at TT). The second round placed each of its three driver copies at the centre of the loads it took over, 28 um beyond the net that feeds it (clknet_0 of CSR gate g_dest[5].g_gate[4], whose other loads end at x = 140 um), and that net slowed to 98 ps. The other misses are that net's sibling buffers and path bank 3's two clock gates, still at 67.9 and 66.1 ps at SS in SLVT.
+
+Fourth round
+------------
+
+The fourth round (make eco-fix, flow/eco_fix.tcl) is written for these causes and runs on the third round's layout:
+
+- A driver copy whose input is over 60 ps at SS moves beside the cell that it copies (same master on the same input net), so only its own output net reaches its loads. On eco_vt the three copies move 30 to 32 um.
+- A clock gate whose output is still over 64 ps takes ICGx8DC in SLVT (path bank 3's two gates). A first trial that gave every gate over 60 ps the larger gate (16 of them) read setup -7.2 ps after hold repair, so gates under the limit keep their size.
+- A net with a load within 10% of its 320 ps slew limit is split by place into groups of at most 16 loads within 25 um, each behind a BUFx16f at its centre. On eco_vt that is 15 nets (126 scan enable inputs and 4 buffer inputs of the scan enable trees) and 55 buffers.
+- Setup and hold are repaired after those changes (+21.4 and +6.0 ps in the session, where new wires are not yet seen), and the changed nets and the grazed-pin nets are routed again.
+
+Its steps before routing were run on eco_vt.odb in a trial session. The round has not been routed: at about 3 hours 15 minutes it does not fit in the session that wrote it.
+
 
 Run times
 ---------
@@ -135,4 +189,4 @@ The router's log and its public source (OpenROAD's detailed router, its optimiza
 Not run
 -------
 
-The second round's routing, GDS, sign-off and checks.
+The fourth round's routing, GDS, sign-off and checks. The project's checks were not run on eco_hold.odb, only on eco_vt.odb.

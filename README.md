@@ -7,13 +7,13 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 ![floorplan](runs/floorplan.png)
 
-The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the first ECO round (build/rqpg/eco.odb, scripts of commit 9e2c143) is in runs/routed.png.
+The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the third ECO round (build/rqpg/eco_vt.odb, scripts of commit 1da6ee4) is in runs/routed.png.
 
-The block is not signed off. Two routed layouts stand, and the second ECO round of the second is not finished:
+The block is not signed off. Two routed layouts stand, and the fourth ECO round of the second has not run:
 
 * The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` (the second ECO stage of that commit's scripts) judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. signoff/pending described those misses until the rows of the first ECO round of the current scripts replaced them.
 * The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. `make views` has written its hand-off views before any ECO: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF (each read back against the LEF), the SDC of each mode and the pin file.
-* The ECO stage, rewritten for that layout (runs/eco_fourth.rst), runs in two rounds. Its router had stopped twice with DRT-1231, and the cause is now traced: a pin that a gcell line crosses by a few nm, with an old wire ending in that sliver, enters a router tile that holds none of its access points. The stage takes the wires off such nets (1,770), and the first round (commit 9e2c143) then routed clean in 2 hours 40 minutes at a 43.4 GB peak after repairing 35 clock nets (43 repeaters, 5 driver copies), data-net slew (91 buffers) and hold (346 buffers). A full `signoff run -D layout=eco` judged it: SIGNOFF OPEN, 25 checks pass, routing, DRC and LVS clean, setup +2.7 ps, hold -13.2 ps at FF over 14 endpoints, 3 register clock pins at up to 61.8 ps at TT (60 ps allowed), 34 scan enable inputs over 320 ps at SS (worst 354 ps), port registers within 50.1 ps of their mean at SS. The project's checks pass on it except the clock-slew check (one macro clock pin at 86.9 ps at TT against 64 ps). The second round (make eco-hold), changed to repair those misses, was in its router's fourth pass at this commit (1,171 violations after the third, no DRT-1231) and has no routed figure.
+* The ECO stage, rewritten for that layout (runs/eco_fourth.rst), runs in rounds. Its router had stopped twice with DRT-1231, and the cause is traced: a pin that a gcell line crosses by a few nm, with an old wire ending in that sliver, enters a router tile that holds none of its access points. The stage takes the wires off such nets, and the first round (commit 9e2c143) and the second (scripts of 9b94827) then routed clean, in 2 hours 40 minutes and 3 hours 16 minutes at up to 43.9 GB. The third round (commit 1da6ee4) changes only threshold flavors, so it keeps every wire: it sets the drivers of slow clock nets to SLVT. A full `signoff run -D layout=eco_vt` judged the third round's layout: routing, DRC, LVS, IR drop (1.93%), power (71.67 mW) and 25 checks in all pass, setup is +3.2 ps, and no register clock pin is over 60 ps at TT (worst 55.1 ps). Hold misses by 6.8 ps at FF at two endpoints of one CSR scan path, and 30 scan enable inputs exceed 320 ps at SS (worst 397 ps). The project's clock-slew check finds 20 readings over 64 ps at SS, worst 97.9 ps at the input of one of the second round's driver copies. A fourth round (make eco-fix) written for those causes has not been routed.
 
 The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48%, with the 8 threads of the base revision's stamps giving the same figures as the earlier 4-thread run (runs/final_placement.rst, commit 452fd99). Its detailed route was stopped in its second pass to free the machine for the base revision's ECO, so it has not been routed in detail.
 
@@ -25,8 +25,8 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | hold at FF, 8 ps uncertainty | slack >= 0 | +0.3 ps, placed, ideal clocks | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
-| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | first ECO round of the layout of 837261d: setup +2.7 ps at SS, hold -13.2 ps at FF (14 endpoints) and -4.9 ps at TT (2), worst a scan path into u_header_builder.checksum_sum_3[3]; open. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps at two SRAM write-data pins | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 9e2c143, 6ffb5f1 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.1 ps at SS, 37.2 ps at TT, 30.7 ps at FF after the first ECO round, sign-off's clocks check (40.6 ps at SS before it, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed | runs/eco_fourth.rst, runs/route_fourth.rst | 9e2c143, 837261d |
+| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | third ECO round of the layout of 837261d: setup +3.2 ps at SS, hold -6.8 ps at FF (2 endpoints) and -0.6 ps at TT (1), both on the scan path u_csr.g_dest[15].g_ipv6[1].ipv6[22] to ipv6[27]; open. Second round +12.7 ps and -6.8 ps, first round +2.7 ps and -13.2 ps. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 1da6ee4, 9b94827, 9e2c143, 6ffb5f1 |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.5 ps at SS, 37.4 ps at TT, 30.9 ps at FF after the third ECO round, sign-off's clocks check (50.1 ps at SS after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed | runs/eco_fourth.rst, runs/route_fourth.rst | 1da6ee4, 9e2c143, 837261d |
 | path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
@@ -36,32 +36,31 @@ The final revision (path recycling) is built from its patches in eco/ through gl
 | utilization, base revision | 44% set the outline at RTL freeze | 43.95% at freeze in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2); 44.07% at density 0.45 in the same outline, reported on the design review R11 basis | runs/rtl_freeze.rst, runs/clock_tree_slew.rst | 892c129, 837261d |
 | utilization, final revision | at most 48% | 46.41%, placed in the base outline | runs/final_placement.rst | a15e064 |
 | die area | at most 46,575 um2 | 46,575 um2 (303.696 x 153.36 um), held by the floorplan check | runs/rtl_freeze.rst | 892c129 |
-| SLVT share | at most 32% of cells | 4.04%, first ECO round's layout (make check-vt-share) | runs/eco_fourth.rst | 9e2c143 |
-| static IR drop | 3% per rail | 1.93% VDD and 0.64% VSS, first ECO round's layout, sign-off's ir with the bumps as sources and workload activity | runs/eco_fourth.rst | 9e2c143 |
-| power | reported | 71.63 mW at TT on the workload, first ECO round's layout; 70.75 mW on the layout of 6ffb5f1, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/eco_fourth.rst, runs/eco_rounds.rst | 9e2c143, 6ffb5f1 |
-| routing | no violation, signals M1 to M7, M8 and M9 power only | sign-off's routing, drc and lvs checks find nothing on the first ECO round's layout (route clean after six passes) and on the layout of 6ffb5f1 | runs/eco_fourth.rst, runs/eco_rounds.rst | 9e2c143, 6ffb5f1 |
-| clock slew | at most 60 ps at each clock pin (TT) | first ECO round: 3 of 15,093 register clock pins over 60 ps at TT (61.8 ps), sign-off's clocks check; make check-clock-slew finds one tree pin over 64 ps at TT (a macro clock pin at 86.9 ps; 74 pins before the ECO) and 27 readings over at SS; open. Layout of 6ffb5f1: 54 pins at 93.5 ps | runs/eco_fourth.rst, runs/eco_rounds.rst | 9e2c143, 6ffb5f1 |
-| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the first ECO round's layout, pass | runs/eco_fourth.rst | 9e2c143 |
+| SLVT share | at most 32% of cells | 4.06%, third ECO round's layout (make check-vt-share) | runs/eco_fourth.rst | 1da6ee4 |
+| static IR drop | 3% per rail | 1.93% VDD and 0.64% VSS, third ECO round's layout, sign-off's ir with the bumps as sources and workload activity | runs/eco_fourth.rst | 1da6ee4 |
+| power | reported | 71.67 mW at TT on the workload, third ECO round's layout; 70.75 mW on the layout of 6ffb5f1, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 6ffb5f1 |
+| routing | no violation, signals M1 to M7, M8 and M9 power only | sign-off's routing, drc and lvs checks find nothing on the third ECO round's layout (the second round's route, clean after seven passes), on the first round's and on the layout of 6ffb5f1 | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 9e2c143, 6ffb5f1 |
+| clock slew | at most 60 ps at each clock pin (TT) | third ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds 20 readings over 64 ps at SS and 18 at TT, worst 97.9 ps at SS at the input of a driver copy of the second round, whose feeding net it lengthened; open (first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 9e2c143, 6ffb5f1 |
+| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the third ECO round's layout, pass | runs/eco_fourth.rst | 1da6ee4 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles); every recycling run fails on the base RTL | make bench-final: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | e4a8e0f |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN on the first ECO round's layout: 25 checks pass, and slack, clocks and electrical miss, each with its row in signoff/pending | runs/eco_fourth.rst, runs/signoff.csv | 9e2c143 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the third ECO round's layout: 25 checks pass, clocks failed only because its pending row had nothing left to cover (the row is now removed), and slack (hold) and electrical (scan enable slew) miss, each with its row in signoff/pending | runs/eco_fourth.rst, runs/signoff.csv | 1da6ee4 |
 
-signoff/pending lists every check that failed in the full sign-off run of the first ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco`), with its figure, the project's clock-slew check, and the router fault that the ECO stage works around ('tool:'). With those rows the run ends SIGNOFF OPEN, which is not a sign-off.
+signoff/pending lists every check that missed in the full sign-off run of the third ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_vt`), with its figure, the project's clock-slew check, and the router fault that the ECO stage works around ('tool:'). Those rows can at best turn a run into SIGNOFF OPEN, which is not a sign-off.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the first ECO round: detailed routing with no violation, the GDS, a full sign-off run in which the same 25 checks pass, and the project's four-state, SLVT, utilization, scan shift and floorplan checks. Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the third ECO round: detailed routing with no violation, the GDS, register clock slew, a full sign-off run in which the same 25 checks pass, the project's four-state, SLVT, utilization, scan shift and floorplan checks, and the hand-off views (`make views-files` with VIEWS_DB and VIEWS_GDS set to eco_vt, since `make views` now reads the fourth round's layout). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
 
 Open:
 
-* The second ECO round of the layout of 837261d was routing at this commit; its GDS, sign-off and checks have not run. On the first round's layout sign-off misses hold (-13.2 ps at FF), clock slew (3 register clock pins at up to 61.8 ps at TT) and slew at 34 scan enable inputs (up to 354 ps at SS), and the project's clock-slew check misses at one macro clock pin (86.9 ps at TT). An ECO round takes 2 to 3 hours at 41 to 43 GB, because the router's first pass visits every tile.
-* The path-select banks' clock gates each drive one macro clock pin at up to 78.2 ps at SS (the 64 ps limit is set at SS); no rule of the ECO stage changes them.
-* The port registers lie within 50.1 ps of their mean at SS after the first ECO round, inside 55.6 ps but past the 40 ps aimed at; the clock repair's repeaters moved their latency.
-* Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO stage gives it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected, and read setup +4.4 ps on the base layout.
-* The clock-tree stage's slew repair works on placement estimates and leaves the port net and some long upper nets slow once routed (45 tree pins over 64 ps at SS on sign-off's extraction); the ECO's repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's detailed route, ECO, sign-off and views, and release 1.0. `make signoff` (both revisions from a clean checkout) has never run, and at about 3.5 hours a detailed route and 2 to 3 hours an ECO round, one revision fills a session.
+* The third ECO round's layout misses hold by 6.8 ps at FF on one CSR scan path (two endpoints), because the second round put its launching flop on a driver copy and not its capturing flop, and 30 scan enable inputs exceed 320 ps at SS (worst 397 ps), on nets that the second round buffered on placement estimates. The project's clock-slew check finds 20 readings over 64 ps at SS, from the second round's three driver copies, placed among their loads, whose feeding nets slowed to up to 97.9 ps, and from path bank 3's two clock gates (67.9 and 66.1 ps in SLVT). The fourth round (make eco-fix) moves the copies beside the cells they copy, gives those two gates ICGx8DC, splits the slow nets by place and repairs hold; its steps before routing were run, and it needs about 3 hours 15 minutes of routing.
+* The port registers lie within 50.5 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at; the first round's clock repeaters moved their latency.
+* Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected.
+* The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
+* The final revision's detailed route, ECO rounds, sign-off and views, and release 1.0. `make signoff` (both revisions from a clean checkout) has never run. A detailed route takes about 3.5 hours and each routed ECO round 2.7 to 3.3 hours, because the router's first pass rips up and routes every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. One revision through its routed ECO rounds is longer than a session.
 * The final revision's reference model follows only a restricted random recycling run: it lets two recycles of one slot happen in either order and lets a drain test wait past a later word of the same path, both looser than the specification, so the random run keeps its flagged words apart and at most three paths marked.
-* The router's 36 to 43 GB are not traced to their cause. DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO stage works around it.
+* The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
 ## Tools
 
