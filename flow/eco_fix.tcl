@@ -434,6 +434,24 @@ puts "eco_fix: [dict size $touched] nets to route again"
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+
+# slew on global-route parasitics
+# At the scan enable pins of eco_vt, the extraction read 1.08 times the global route's estimate at the median and
+# 1.52 times at most, so pins over the limit divided by 1.3 are listed before the router's three hours begin.
+estimate_parasitics -global_routing
+set_max_transition [expr {$slew_limit / 1.3}] [current_design]
+report_check_types -max_slew -violators > $report_dir/${output}_global_route_slew.rpt
+set_max_transition $slew_limit [current_design]
+set flagged 0
+foreach line [split [exec cat $report_dir/${output}_global_route_slew.rpt] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && ![sta::is_clock $pin]} {
+            incr flagged
+        }
+    }
+}
+puts "eco_fix: $flagged data pins over [format %.0f [expr {$slew_limit / 1.3}]] ps on global-route parasitics"
 # After a DRT-1231 stop every net of the named cell loses its wires and the router starts again, at most three times.
 set restarts 0
 while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
