@@ -176,7 +176,7 @@ The fourth round (make eco-fix, flow/eco_fix.tcl) is written for these causes an
 - A net with a load within 10% of its 320 ps slew limit is split by place into groups of at most 16 loads within 25 um, each behind a BUFx16f at its centre. On eco_vt that is 15 nets (126 scan enable inputs and 4 buffer inputs of the scan enable trees) and 55 buffers.
 - Setup and hold are repaired after those changes (+21.4 and +6.0 ps in the session, where new wires are not yet seen), and the changed nets and the grazed-pin nets are routed again.
 
-Its steps through the incremental global route were run on eco_vt.odb in trial sessions: 68 new, moved or resized cells and 1,697 nets to route again, 1,599 of them for grazed pins. To judge new nets before the router runs, the round then estimates parasitics from the global route and lists data pins over 246 ps (the limit divided by 1.3). That factor comes from a calibration on eco_vt: over 1,995 scan enable pins above 150 ps, sign-off's kind of extraction (the second round's own) read 1.08 times the global-route estimate at the median and 1.52 times at most. The trial listed no pin. The nets that feed the new group buffers reach up to 236 ps on that estimate, and the three moved copies' input nets 47 to 51 ps. The round has not been routed: at about 3 hours 15 minutes it does not fit in the session that wrote it.
+Its steps through the incremental global route were run on eco_vt.odb in trial sessions: 68 new, moved or resized cells and 1,697 nets to route again, 1,599 of them for grazed pins. To judge new nets before the router runs, the round then estimates parasitics from the global route and lists data pins over 246 ps (the limit divided by 1.3). That factor comes from a calibration on eco_vt: over 1,995 scan enable pins above 150 ps, the second round's own extraction read 1.08 times the global-route estimate at the median and 1.52 times at most. The trial listed no pin. The nets that feed the new group buffers reach up to 236 ps on that estimate, and the three moved copies' input nets 47 to 51 ps. The round has not been routed: at about 3 hours 15 minutes it does not fit in the session that wrote it.
 
 
 Run times
