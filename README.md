@@ -9,13 +9,9 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the third ECO round (build/rqpg/eco_vt.odb, scripts of commit 1da6ee4) is in runs/routed.png.
 
-The block is not signed off. Two routed layouts stand, and the fourth ECO round of the second has not run:
+The block is not signed off. The base revision's best layout is the third ECO round of the current scripts (build/rqpg/eco_vt.odb, commit 1da6ee4, runs/eco_fourth.rst). A full `signoff run -D layout=eco_vt` passes 25 checks, among them routing, DRC, LVS, IR drop and power, with setup +3.2 ps and every register clock pin under 60 ps at TT. It misses hold by 6.8 ps at two endpoints of one CSR scan path and slew at 30 scan enable inputs (worst 397 ps against 320 ps), and the project's clock-slew check finds 20 tree pins over 64 ps at SS. A fourth ECO round (make eco-fix) is written for those causes and has not been routed. The final revision (path recycling) is placed and globally routed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst), and has not been routed in detail.
 
-* The layout of commit 6ffb5f1 (runs/eco_rounds.rst): placed, clock tree, routed, and repaired by two ECO stages to a clean routed database and GDS. A full `signoff run -D layout=eco_timing` (the second ECO stage of that commit's scripts) judged it in both modes at SS, TT and FF. Routing, DRC, LVS and setup are clean and 25 checks pass. Hold misses by 12.7 ps at two SRAM write-data pins, 54 CSR register clock pins reach 93.5 ps of slew against 60 ps, and 12 inputs of delay buffers on one header-builder clock net reach 327 ps against 320 ps. signoff/pending described those misses until the rows of the first ECO round of the current scripts replaced them.
-* The layout of the current scripts (commit 837261d and later, runs/clock_tree_slew.rst): both modes' constraints now limit clock-path slew, the clock-tree stage builds and repairs the tree to that limit, balances branches without rows of delay buffers and places the CSR's clock gates at their registers, placement runs at density 0.45, and hold is repaired at global route. It has been built through global route with no overflow, setup -2.2 ps and hold met, and routed in detail to 3 router violations (spacing against the rails) in 3 hours 18 minutes, with setup +4.4 ps and hold -16.0 ps on the routing stage's own extraction and a checked GDS (runs/route_fourth.rst). A partial sign-off run (parasitics, slack and clocks) on it reads setup +4.4 ps, hold -22.5 ps at one scan-input endpoint at SS and -14.3 ps at 90 endpoints at FF, 2 register clock pins over 60 ps at TT (67.8 ps, against 54 at 93.5 ps before) and the port registers within 40.6 ps of their mean at SS (55.4 ps before). The project's clock-slew check, which also reads every buffer and gate pin of the tree, finds 74 pins over 64 ps at TT, most of them inputs of buffers on long upper nets. The rest of sign-off has not judged it. `make views` has written its hand-off views before any ECO: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF (each read back against the LEF), the SDC of each mode and the pin file.
-* The ECO stage, rewritten for that layout (runs/eco_fourth.rst), runs in rounds. Its router had stopped twice with DRT-1231, and the cause is traced: a pin that a gcell line crosses by a few nm, with an old wire ending in that sliver, enters a router tile that holds none of its access points. The stage takes the wires off such nets, and the first round (commit 9e2c143) and the second (scripts of 9b94827) then routed clean, in 2 hours 40 minutes and 3 hours 16 minutes at up to 43.9 GB. The third round (commit 1da6ee4) changes only threshold flavors, so it keeps every wire: it sets the drivers of slow clock nets to SLVT. A full `signoff run -D layout=eco_vt` judged the third round's layout: routing, DRC, LVS, IR drop (1.93%), power (71.67 mW) and 25 checks in all pass, setup is +3.2 ps, and no register clock pin is over 60 ps at TT (worst 55.1 ps). Hold misses by 6.8 ps at FF at two endpoints of one CSR scan path, and 30 scan enable inputs exceed 320 ps at SS (worst 397 ps). The project's clock-slew check finds 20 readings over 64 ps at SS, worst 97.9 ps at the input of one of the second round's driver copies. A fourth round (make eco-fix) written for those causes has not been routed.
-
-The final revision (path recycling) is built from its patches in eco/ through global route in the same outline, pins and macro places, at 46.41% utilization against its limit of 48%, with the 8 threads of the base revision's stamps giving the same figures as the earlier 4-thread run (runs/final_placement.rst, commit 452fd99). Its detailed route was stopped in its second pass to free the machine for the base revision's ECO, so it has not been routed in detail.
+The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
 ## Targets and results
 
