@@ -59,17 +59,17 @@ Every model run gave its expected result. A check marked planned has not been wr
      - A core reset that cleared the register half of the bridge let it repeat the old access while the host still held reg_req, and the repeated acknowledge was taken for the next access.
      - medium
      - Each half of the bridge is reset only by its own domain and sees the other's reset through a synchronizer. An access in progress at a core reset completes with read data zero and BRIDGE_STATUS.aborted, and new accesses wait for core_ready.
-     - test=reset_sweep,seed=8 (40 ns resets in each clk_core cycle of a transfer, alone and together), test=reset_alone,seed=7; sign-off's crossings check on the routed layout of the second ECO stage (commit 6ffb5f1): every crossing listed, the request toggle through its synchronizer and 77 held fields qualified, pass; the same check passes on the first ECO round's layout of commit 9e2c143 and on the third round's of commit 1da6ee4 (runs/eco_fourth.rst)
+     - test=reset_sweep,seed=8 (40 ns resets in each clk_core cycle of a transfer, alone and together), test=reset_alone,seed=7; sign-off's crossings check on the routed layout of the second ECO stage (commit 6ffb5f1): every crossing listed, the request toggle through its synchronizer and 77 held fields qualified, pass; the same check passes on the first ECO round's layout of commit 9e2c143, on the third round's of commit 1da6ee4 and on the fourth round's of commit 4fb02b3, whose sign-off run passes every check (runs/eco_fourth.rst)
    * - R9
      - Cycle 2 of the path-select loop, with the maximum tree followed by the 16-bit sent adder, came to about 1,223 ps at SS against 1,111 ps.
      - medium
      - Cycle 1 forms sequence + 1 and sent + length for every path, so cycle 2 only compares and selects (:doc:`spec`, Path-select loop).
-     - placement with NUM_PATHS = 6 and ideal clocks at SS, recorded in runs/: cycle 1 +228.1 ps, cycle 2 +412.4 ps; sign-off's timing of the routed layout of the second ECO stage (commit 6ffb5f1) at SS with extracted parasitics and 5% OCV: worst setup slack +3.8 ps over the whole design, the loop included; +2.7 ps on the first ECO round's layout of commit 9e2c143 and +3.2 ps on the third round's of commit 1da6ee4 (runs/eco_fourth.rst)
+     - placement with NUM_PATHS = 6 and ideal clocks at SS, recorded in runs/: cycle 1 +228.1 ps, cycle 2 +412.4 ps; sign-off's timing of the routed layout of the second ECO stage (commit 6ffb5f1) at SS with extracted parasitics and 5% OCV: worst setup slack +3.8 ps over the whole design, the loop included; +2.7 ps on the first ECO round's layout of commit 9e2c143, +3.2 ps on the third round's of commit 1da6ee4 and +17.8 ps on the fourth round's of commit 4fb02b3 (runs/eco_fourth.rst)
    * - R10
      - Macro power was counted twice in the IR budget, since the regfile Liberty already gives 4.84 mW on two ungated clocks and the budget was added on top.
      - medium
      - The regfile clocks are gated by their port enables, and power.macro_mw adds only the shortfall of each macro's Liberty power against 3 mW or 4 mW.
-     - OpenROAD's static IR analysis at placement with the workload's activity and power.macro_mw: 0.78% on VDD and 0.63% on VSS at the typical corner; sign-off's power and ir checks on the routed layout of the second ECO stage (commit 6ffb5f1), pass: 70.75 mW at TT on test=workload,seed=2, Liberty power of 0.17 to 0.20 mW for each regfile and 2.56 to 2.60 mW for each staging macro before power.macro_mw adds 2.84 and 1.49 mW, and a drop of 1.89% on VDD and 0.64% on VSS (runs/eco_rounds.rst); on the first ECO round's layout of commit 9e2c143, 71.63 mW and 1.93% on VDD, 0.64% on VSS, pass, and on the third round's of commit 1da6ee4, 71.67 mW and 1.93% and 0.64%, pass (runs/eco_fourth.rst)
+     - OpenROAD's static IR analysis at placement with the workload's activity and power.macro_mw: 0.78% on VDD and 0.63% on VSS at the typical corner; sign-off's power and ir checks on the routed layout of the second ECO stage (commit 6ffb5f1), pass: 70.75 mW at TT on test=workload,seed=2, Liberty power of 0.17 to 0.20 mW for each regfile and 2.56 to 2.60 mW for each staging macro before power.macro_mw adds 2.84 and 1.49 mW, and a drop of 1.89% on VDD and 0.64% on VSS (runs/eco_rounds.rst); on the first ECO round's layout of commit 9e2c143, 71.63 mW and 1.93% on VDD, 0.64% on VSS, pass, on the third round's of commit 1da6ee4, 71.67 mW and 1.93% and 0.64%, pass, and on the fourth round's of commit 4fb02b3 the same figures, pass (runs/eco_fourth.rst)
    * - R11
      - An outline sized on the synthesized netlist ignores scan replacement and taps, about 2.7 points, and puts the final revision near 48.4%.
      - medium

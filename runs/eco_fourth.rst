@@ -176,7 +176,67 @@ The fourth round (make eco-fix, flow/eco_fix.tcl) is written for these causes an
 - A net with a load within 10% of its 320 ps slew limit is split by place into groups of at most 16 loads within 25 um, each behind a BUFx16f at its centre. On eco_vt that is 15 nets (126 scan enable inputs and 4 buffer inputs of the scan enable trees) and 55 buffers.
 - Setup and hold are repaired after those changes (+21.4 and +6.0 ps in the session, where new wires are not yet seen), and the changed nets and the grazed-pin nets are routed again.
 
-Its steps through the incremental global route were run on eco_vt.odb in trial sessions: 68 new, moved or resized cells and 1,697 nets to route again, 1,599 of them for grazed pins. To judge new nets before the router runs, the round then estimates parasitics from the global route and lists data pins over 246 ps (the limit divided by 1.3). That factor comes from a calibration on eco_vt: over 1,995 scan enable pins above 150 ps, the second round's own extraction read 1.08 times the global-route estimate at the median and 1.52 times at most. The trial listed no pin. The nets that feed the new group buffers reach up to 236 ps on that estimate, and the three moved copies' input nets 47 to 51 ps. The round has not been routed: at about 3 hours 15 minutes it does not fit in the session that wrote it.
+Its steps through the incremental global route were run on eco_vt.odb in trial sessions: 68 new, moved or resized cells and 1,697 nets to route again, 1,599 of them for grazed pins. To judge new nets before the router runs, the round then estimates parasitics from the global route and lists data pins over 246 ps (the limit divided by 1.3). That factor comes from a calibration on eco_vt: over 1,995 scan enable pins above 150 ps, the second round's own extraction read 1.08 times the global-route estimate at the median and 1.52 times at most. The trial listed no pin. The nets that feed the new group buffers reach up to 236 ps on that estimate, and the three moved copies' input nets 47 to 51 ps.
+
+``make eco-fix`` (scripts of 4fb02b3) was first started at the end of a session and stopped with it in the router's second pass. Run again from the same inputs, it repeated the trial's changes and the first pass's 8,721 violations exactly, and routed clean in six passes (8,721, 1,200, 1,012, 31, 2 and 0 violations) with no DRT-1231. The router took 2 h 22 min and the whole round 2 h 33 min, with a 44.0 GB peak. The round's own extraction then read:
+
+.. code-block:: text
+
+   worst slack max 17.8
+   worst slack min 6.1
+   clock nets over 64 ps at the slow corner: 0, worst 63.2 ps
+
+The GDS check passed (818,845 instances of 115 masters).
+
+Sign-off of the fourth round
+----------------------------
+
+``signoff run signoff/rqpg.toml -D layout=eco_fix --record`` (build/signoff/rqpg-eco_fix, 29 minutes at -j 8) passed every check that has something to judge and ended SIGNOFF FAIL only because the pending rows for hold and for electrical had nothing left under them:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 494 s
+           fail pending/*: nothing fails under the pending row rqpg:electrical:*: remove the row
+   FAIL  slack        42 of 43 items passed, 495 s
+           fail pending/hold/*: nothing fails under the pending row rqpg:slack:hold/*: remove the row
+
+Those two rows and the project's clock-slew row were removed, and the same run was made again (build/signoff/rqpg-eco_fix-pass, at -j 14), which gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rqpg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 28 minutes, and its figures equal the first run's but for the RTL simulation's run time:
+
+=================================  ===================================  ===================================
+check                              third round (eco_vt)                 fourth round (eco_fix)
+=================================  ===================================  ===================================
+setup at SS                        +3.2 ps                              +17.8 ps (func), +838 ps (shift)
+hold                               -6.8 ps at FF (2), -0.6 ps at TT     +6.1 ps at FF, +13.2 ps at TT, +17.8 ps at SS
+register clock pins at TT          none over 60 ps, worst 55.1 ps       none over 60 ps, worst 55.1 ps
+slew over 320 ps                   30 at SS, worst 397 ps               none, worst 287.8 ps at SS
+capacitance                        none over                            none over, worst 17.9 of 23.0 fF
+port registers from mean at SS     50.5 ps                              50.4 ps (37.3 ps at TT, 30.8 ps at FF)
+IR drop, VDD / VSS                 1.93% / 0.64%                        1.93% / 0.64%
+power at TT                        71.67 mW                             71.67 mW
+cell area                          12,162 um2                           12,181 um2
+routing, DRC, LVS                  clean                                clean
+=================================  ===================================  ===================================
+
+The worst setup path is now a CSR read (u_csr.access_entry[0] to core_rdata[18]) and the worst hold path a payload input (pay_tdata[451] into the input skid buffer at FF), both unrelated to the round's changes. The CSR scan path that missed hold before passes now. The copy that clocks its launching flop stands beside the buffer that it copies, and the round's hold repair found 7 endpoints and added 7 buffers; which of the two closed the path was not traced.
+
+The project's checks on eco_fix.odb (build/checks_eco_fix) all pass: four-state, SLVT (4.06%), utilization (44.07% on the R11 basis), scan shift (16 chains, 3,095 bits), floorplan, and the clock-slew check, with no pin of the tree over 64 ps at any corner or mode:
+
+.. code-block:: text
+
+   corner   mode      pins  over  worst pin
+   slow     func     45466     0  63.2 ps rise at {u_path_select.g_bank[2].u_bank.u_read_gate.u_icg/GCLK,} limit 64
+   typical  func     45466     0  59.6 ps rise at clock_hold_copy_1/A, limit 64
+   fast     func     45466     0  59.6 ps rise at clock_hold_copy_1/A, limit 64
+
+The hand-off views were written from eco_fix.odb (`make views-files`), each Liberty read back against the LEF (PASS).
+
+The port registers keep the 50.4 ps of the earlier rounds. The earliest are the segmenter's copies of the MTU code and path enables (512 flops, mean arrival 418 ps at SS against 460 ps for the block), which sit in the east column next to the clock root. That is inside the 55.6 ps limit and misses the 40 ps aim. A delay at the common branch of those registers would need another routed round and was not made.
 
 
 Run times
@@ -184,9 +244,9 @@ Run times
 
 The first pass of an ECO round takes about as long as the first pass of the full route (50 minutes against 41 to 50), because the router visits every tile, and it peaks at the same 41 to 43 GB. A round is therefore about two hours without a restart, and the two rounds are about as long as the detailed route itself. In the full route and in the ECO round alike, the memory grows from 4 to 7 GB at the start of the first pass to 36 to 41 GB at its end as the router visits the tiles, whether or not a tile has nets to route, and stays there. In the third run the router's first pass held 7 GB at its start, 20 GB after 10% of the tiles, 31 GB after 20% and 38 GB after 30%, and then stayed between 38 and 41 GB to the end of the pass. The growth thus stops after about the first quarter of the tiles.
 
-The router's log and its public source (OpenROAD's detailed router, its optimization pass and strategy table) account for that curve. In an optimization pass the router sorts its tiles into four checkerboard batches by the parity of their column and row, routes every tile of a batch in parallel, and merges the batch's results into the design only when the whole batch is done. The violation count in the log moves only at those merges: the final revision's stopped route read 0 violations in its first pass at 10% and 20% of the tiles, 9,651 at 30%, 19,296 at 60%, 24,718 at 80% and 37,599 at its end, so the count changes only just after a quarter, a half and three quarters of the tiles and at the end. Every tile of a batch is therefore held until its batch ends, about 750 of the 3,000 tiles of this die at once, whatever the thread count, and the memory climbs over the first batch and is reused by the later ones. The first pass rips up and routes every net in every tile (the first step of its strategy table), which is also why an ECO round's first pass takes as long as the full route's. How the peak divides between the tiles' own data and memory that the allocator keeps was not measured. The router has no setting for the batch size, so the flow cannot lower the peak, and two detailed routes cannot run side by side on this 47 GB machine.
+The router's log and its public source (OpenROAD's detailed router, its optimization pass and strategy table) account for that curve. In an optimization pass the router sorts its tiles into four checkerboard batches by the parity of their column and row, routes every tile of a batch in parallel, and merges the batch's results into the design only when the whole batch is done. The violation count in the log moves only at those merges: the final revision's stopped route read 0 violations in its first pass at 10% and 20% of the tiles, 9,651 at 30%, 19,296 at 60%, 24,718 at 80% and 37,599 at its end, so the count changes only just after a quarter, a half and three quarters of the tiles and at the end. Every tile of a batch is therefore held until its batch ends, about 750 of the 3,000 tiles of this die at once, whatever the thread count, and the memory climbs over the first batch and is reused by the later ones. On a database that already has wires, the router's main loop runs its first three passes in its incremental rip-up mode, in which a tile keeps the wires of every net that has them, and the ECO rounds' first passes end with far fewer violations than the full route's (8,721 and 9,400 against 37,537). The tile is still built, checked and held until its batch ends, which is why an ECO round's first pass takes about as long as the full route's. How the time of a pass divides between building, checking and routing a tile was not measured. How the peak divides between the tiles' own data and memory that the allocator keeps was not measured. The router has no setting for the batch size, so the flow cannot lower the peak, and two detailed routes cannot run side by side on this 47 GB machine.
 
 Not run
 -------
 
-The fourth round's routing, GDS, sign-off and checks. The project's checks were not run on eco_hold.odb, only on eco_vt.odb.
+The project's checks were not run on eco_hold.odb. A clean checkout's `make signoff` has not been run: its base revision alone is a detailed route and three routed ECO rounds, about 11 hours at 8 threads, and the router's 44 GB allows one at a time.

@@ -12,16 +12,16 @@ rqpg,bench_payload_gbps_mtu1024_window_end_ns,7903.7
 rqpg,bench_payload_gbps_mtu1024_window_start_ns,3493
 rqpg,bench_payload_gbps_window_end_ns,20697.9
 rqpg,bench_payload_gbps_window_start_ns,4409.6
-rqpg,cell_area_um2,12161.5
+rqpg,cell_area_um2,12180.6
 rqpg,core_area_um2,44619
 rqpg,die_area_um2,46574.8
 rqpg,excepted_endpoints,340
 rqpg,exceptions,8
-rqpg,hold_slack_ns,-0.006771
+rqpg,hold_slack_ns,0.006092
 rqpg,max_delays_ns,1.111
 rqpg,period_ns,1.111
-rqpg,power_mw,71.6674
-rqpg,setup_slack_ns,0.00318
+rqpg,power_mw,71.6729
+rqpg,setup_slack_ns,0.017794
 rqpg,synth_cells,68045
 rqpg,timed_endpoints,66352
-rqpg,wire_length_um,910841
+rqpg,wire_length_um,911548

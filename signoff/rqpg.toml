@@ -4,7 +4,7 @@ design = "design.json"
 # the routed block has about 81,000 cells, so every tool gets twice its usual time
 patience = 2
 
-# the routed layout is final, eco, eco_hold or eco_vt after the first, second or third ECO round (signoff run ... -D layout=eco_vt)
+# the routed layout is final, or eco, eco_hold, eco_vt or eco_fix after the first to fourth ECO round (signoff run ... -D layout=eco_fix)
 [vars]
 layout = "final"
 

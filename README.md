@@ -7,9 +7,9 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 ![floorplan](runs/floorplan.png)
 
-The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the third ECO round (build/rqpg/eco_vt.odb, scripts of commit 1da6ee4) is in runs/routed.png.
+The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The block is not signed off. The base revision's best layout is the third ECO round of the current scripts (build/rqpg/eco_vt.odb, commit 1da6ee4, runs/eco_fourth.rst). A full `signoff run -D layout=eco_vt` passes 25 checks, among them routing, DRC, LVS, IR drop and power, with setup +3.2 ps and every register clock pin under 60 ps at TT. It misses hold by 6.8 ps at two endpoints of one CSR scan path and slew at 30 scan enable inputs (worst 397 ps against 320 ps), and the project's clock-slew check finds 20 tree pins over 64 ps at SS. A fourth ECO round (make eco-fix) is written for those causes and has not been routed. The final revision (path recycling) is placed and globally routed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst), and has not been routed in detail.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block as delivered is therefore not signed off: the final revision (path recycling) is placed and globally routed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst), and has not yet been routed in detail, and release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -21,8 +21,8 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | hold at FF, 8 ps uncertainty | slack >= 0 | +0.3 ps, placed, ideal clocks | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
-| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | third ECO round of the layout of 837261d: setup +3.2 ps at SS, hold -6.8 ps at FF (2 endpoints) and -0.6 ps at TT (1), both on the scan path u_csr.g_dest[15].g_ipv6[1].ipv6[22] to ipv6[27]; open. Second round +12.7 ps and -6.8 ps, first round +2.7 ps and -13.2 ps. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 1da6ee4, 9b94827, 9e2c143, 6ffb5f1 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.5 ps at SS, 37.4 ps at TT, 30.9 ps at FF after the third ECO round, sign-off's clocks check (50.1 ps at SS after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed | runs/eco_fourth.rst, runs/route_fourth.rst | 1da6ee4, 9e2c143, 837261d |
+| setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | fourth ECO round of the layout of 837261d: setup +17.8 ps at SS (func; +838 ps in shift), hold +6.1 ps at FF, +13.2 ps at TT and +17.8 ps at SS, both modes, met. Third round +3.2 ps and -6.8 ps, second +12.7 ps and -6.8 ps, first +2.7 ps and -13.2 ps. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9b94827, 9e2c143, 6ffb5f1 |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.4 ps at SS, 37.3 ps at TT, 30.8 ps at FF after the fourth ECO round, sign-off's clocks check (50.5 ps after the third, 50.1 ps after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed | runs/eco_fourth.rst, runs/route_fourth.rst | 4fb02b3, 1da6ee4, 9e2c143, 837261d |
 | path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
@@ -32,29 +32,29 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | utilization, base revision | 44% set the outline at RTL freeze | 43.95% at freeze in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2); 44.07% at density 0.45 in the same outline, reported on the design review R11 basis | runs/rtl_freeze.rst, runs/clock_tree_slew.rst | 892c129, 837261d |
 | utilization, final revision | at most 48% | 46.41%, placed in the base outline | runs/final_placement.rst | a15e064 |
 | die area | at most 46,575 um2 | 46,575 um2 (303.696 x 153.36 um), held by the floorplan check | runs/rtl_freeze.rst | 892c129 |
-| SLVT share | at most 32% of cells | 4.06%, third ECO round's layout (make check-vt-share) | runs/eco_fourth.rst | 1da6ee4 |
-| static IR drop | 3% per rail | 1.93% VDD and 0.64% VSS, third ECO round's layout, sign-off's ir with the bumps as sources and workload activity | runs/eco_fourth.rst | 1da6ee4 |
-| power | reported | 71.67 mW at TT on the workload, third ECO round's layout; 70.75 mW on the layout of 6ffb5f1, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 6ffb5f1 |
-| routing | no violation, signals M1 to M7, M8 and M9 power only | sign-off's routing, drc and lvs checks find nothing on the third ECO round's layout (the second round's route, clean after seven passes), on the first round's and on the layout of 6ffb5f1 | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 9e2c143, 6ffb5f1 |
-| clock slew | at most 60 ps at each clock pin (TT) | third ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds 20 readings over 64 ps at SS and 18 at TT, worst 97.9 ps at SS at the input of a driver copy of the second round, whose feeding net it lengthened; open (first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 1da6ee4, 9e2c143, 6ffb5f1 |
-| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the third ECO round's layout, pass | runs/eco_fourth.rst | 1da6ee4 |
+| SLVT share | at most 32% of cells | 4.06%, fourth ECO round's layout (make check-vt-share) | runs/eco_fourth.rst | 4fb02b3 |
+| static IR drop | 3% per rail | 1.93% VDD and 0.64% VSS, fourth ECO round's layout, sign-off's ir with the bumps as sources and workload activity | runs/eco_fourth.rst | 4fb02b3 |
+| power | reported | 71.67 mW at TT on the workload, fourth ECO round's layout; 70.75 mW on the layout of 6ffb5f1, of which 40.48 mW in the macros (Liberty plus power.macro_mw, design review R10) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 6ffb5f1 |
+| routing | no violation, signals M1 to M7, M8 and M9 power only | sign-off's routing, drc and lvs checks find nothing on the fourth ECO round's layout (clean after six router passes), on the third, on the first and on the layout of 6ffb5f1 | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
+| clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
+| scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles); every recycling run fails on the base RTL | make bench-final: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | e4a8e0f |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the third ECO round's layout: 25 checks pass, clocks failed only because its pending row had nothing left to cover (the row is now removed), and slack (hold) and electrical (scan enable slew) miss, each with its row in signoff/pending | runs/eco_fourth.rst, runs/signoff.csv | 1da6ee4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout, and the final revision not yet judged | runs/eco_fourth.rst, runs/signoff.csv | 4fb02b3 |
 
-signoff/pending lists every check that missed in the full sign-off run of the third ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_vt`), with its figure, the project's clock-slew check, and the router fault that the ECO stage works around ('tool:'). Those rows can at best turn a run into SIGNOFF OPEN, which is not a sign-off.
+signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the third ECO round: detailed routing with no violation, the GDS, register clock slew, a full sign-off run in which the same 25 checks pass, the project's four-state, SLVT, utilization, scan shift and floorplan checks, and the hand-off views (`make views-files` with VIEWS_DB and VIEWS_GDS set to eco_vt, since `make views` now reads the fourth round's layout). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the fourth ECO round: detailed routing with no violation, the GDS, a full sign-off run in which every check passes, every project check (four-state, SLVT, utilization, scan shift, clock-tree slew and floorplan), and the hand-off views (`make views-files`). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
 
 Open:
 
-* The third ECO round's layout misses hold by 6.8 ps at FF on one CSR scan path (two endpoints), because the second round put its launching flop on a driver copy and not its capturing flop, and 30 scan enable inputs exceed 320 ps at SS (worst 397 ps), on nets that the second round buffered on placement estimates. The project's clock-slew check finds 20 readings over 64 ps at SS, from the second round's three driver copies, placed among their loads, whose feeding nets slowed to up to 97.9 ps, and from path bank 3's two clock gates (67.9 and 66.1 ps in SLVT). The fourth round (make eco-fix) moves the copies beside the cells they copy, gives those two gates ICGx8DC, splits the slow nets by place and repairs hold; its steps before routing were run, and it needs about 3 hours 15 minutes of routing.
-* The port registers lie within 50.5 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at; the first round's clock repeaters moved their latency.
+* The base revision's sign-off rests on a layout built stage by stage, not on one `make signoff` from a clean checkout. That run has never been made: the base revision alone is a detailed route of about 3.5 hours and three routed ECO rounds of 2.5 to 3.3 hours each, and the router's 44 GB allows one route at a time on this machine, so the rebuild is longer than a session.
+* The port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at. The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's detailed route, ECO rounds, sign-off and views, and release 1.0. `make signoff` (both revisions from a clean checkout) has never run. A detailed route takes about 3.5 hours and each routed ECO round 2.7 to 3.3 hours, because the router's first pass rips up and routes every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. One revision through its routed ECO rounds is longer than a session.
+* The final revision's detailed route, ECO rounds, sign-off and views, and release 1.0. A detailed route takes about 3.5 hours and each routed ECO round 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB.
 * The final revision's reference model follows only a restricted random recycling run: it lets two recycles of one slot happen in either order and lets a drain test wait past a later word of the same path, both looser than the specification, so the random run keeps its flagged words apart and at most three paths marked.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
