@@ -1,15 +1,20 @@
 diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
---- a/model/rqpg_model_pkg.sv	2026-12-25 11:14:46.096244917 +0000
-+++ b/model/rqpg_model_pkg.sv	2026-12-25 11:24:38.045888477 +0000
-@@ -3,6 +3,7 @@
+--- a/model/rqpg_model_pkg.sv	2026-12-26 10:52:44.831758807 +0000
++++ b/model/rqpg_model_pkg.sv	2026-12-26 11:44:44.422456761 +0000
+@@ -3,6 +3,12 @@
      import rqpg_pkg::NUM_PATHS;
  
      localparam int FEEDBACK_WINDOW = 24;
 +    localparam int RETEST_DELAY = 4;
++
++    // A word that arrives in cycle a is written from a + 2 and seen by a segment in cycle 0 from a + 3, whose
++    // first beat leaves 9 cycles later. The model places a word before a packet only when it arrived at least
++    // this many cycles before the packet's first beat, one cycle short of the 12 so that an edge is spare.
++    localparam int FEEDBACK_LEAD = 11;
      localparam bit [31:0] ID_VALUE = 32'h52515047;
      localparam int UDP_PORT = 4791;
  
-@@ -53,6 +54,9 @@
+@@ -53,6 +59,9 @@
          int        path;
          bit [15:0] acked;
          bit [15:0] cwnd;
@@ -19,22 +24,37 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
      } feedback_t;
  
      typedef struct {
-@@ -66,6 +70,14 @@
+@@ -66,6 +75,29 @@
          bit [31:0] read_value;
      } access_t;
  
-+    // a drain test armed by a feedback write, and the packets issued since that write
++    // a retest armed by a feedback write, with the feedback writes and packets since that write
 +    typedef struct {
 +        int        id;
++        longint    cycle;
 +        bit [6:0]  slot;
 +        int        path;
++        int        writes;
 +        int        packets;
 +    } drain_test_t;
++
++    // an entry of the feedback queue for a recycling path: the first and the last word merged into it
++    typedef struct {
++        int        first;
++        int        last;
++        longint    cycle;
++        longint    last_cycle;
++        bit [6:0]  slot;
++        int        path;
++        bit [15:0] acked;
++        bit [15:0] cwnd;
++        bit        flag;
++    } entry_t;
 +
      function automatic wqe_t unpack_wqe(logic [127:0] data);
          wqe_t wqe;
          wqe.slot = data[6:0];
-@@ -80,13 +92,16 @@
+@@ -80,13 +112,16 @@
          return {wqe.rkey, wqe.va, wqe.length, wqe.write, wqe.slot};
      endfunction
  
@@ -52,20 +72,23 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          return word;
      endfunction
  
-@@ -218,6 +233,12 @@
+@@ -218,6 +253,15 @@
          int         applied;
          bit [31:0]  read_candidates [$];
  
-+        // recycling marks, the feedback words of the recycling order written so far (ids, ascending), and
-+        // the drain tests that those writes have armed
++        // recycling marks, the words of the recycling order written so far (ids, ascending), the queue
++        // entries not yet written in arrival order, and the retests armed in the order of their writes
 +        bit          mark [NUM_PATHS][128];
 +        int          events_done [$];
++        entry_t      queued [$];
 +        drain_test_t armed [$];
++        longint      written_cycle;
++        int          recycled;
 +
          function new();
              reset();
          endfunction
-@@ -226,8 +247,10 @@
+@@ -226,8 +270,10 @@
              for (int s = 0; s < 128; s++) begin
                  context_a[s] = '0;
                  context_b[s] = '0;
@@ -77,26 +100,32 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              ip_config = 16'h0040;
              src_mac = '0;
-@@ -240,6 +263,8 @@
+@@ -240,6 +286,11 @@
              end
              applied = 0;
              read_candidates.delete();
 +            events_done.delete();
++            queued.delete();
 +            armed.delete();
++            written_cycle = -1;
++            recycled = 0;
          endfunction
  
          function rqpg_model copy();
-@@ -257,6 +282,9 @@
+@@ -257,6 +308,12 @@
              other.dest_ipv6 = dest_ipv6;
              other.applied = applied;
              other.read_candidates = read_candidates;
 +            other.mark = mark;
 +            other.events_done = events_done;
++            other.queued = queued;
 +            other.armed = armed;
++            other.written_cycle = written_cycle;
++            other.recycled = recycled;
              return other;
          endfunction
  
-@@ -266,6 +294,18 @@
+@@ -266,6 +323,21 @@
              foreach (read_candidates[i])
                  if (other.read_candidates[i] != read_candidates[i])
                      return 0;
@@ -105,17 +134,20 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            foreach (events_done[i])
 +                if (other.events_done[i] != events_done[i])
 +                    return 0;
-+            if (armed.size() != other.armed.size())
++            if (armed.size() != other.armed.size() || queued.size() != other.queued.size())
 +                return 0;
 +            foreach (armed[i])
 +                if (other.armed[i] != armed[i])
++                    return 0;
++            foreach (queued[i])
++                if (other.queued[i] != queued[i])
 +                    return 0;
 +            if (mark != other.mark)
 +                return 0;
              for (int s = 0; s < 128; s++) begin
                  if (context_a[s] != other.context_a[s] || context_b[s] != other.context_b[s])
                      return 0;
-@@ -351,6 +391,7 @@
+@@ -351,6 +423,7 @@
                      path_word[path][slot][63:32] = data;
                  else
                      path_word[path][slot][31:0] = data;
@@ -123,7 +155,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  return;
              end
              if (address >= 12'h600)
-@@ -410,6 +451,16 @@
+@@ -410,6 +483,16 @@
              return enables;
          endfunction
  
@@ -140,7 +172,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          function bit slot_discards(bit [6:0] slot);
              return slot_mtu(slot) == 0 || slot_enables(slot) == 0;
          endfunction
-@@ -520,6 +571,86 @@
+@@ -520,6 +603,149 @@
                  packet.push_back(crc[8 * i +: 8]);
          endfunction
  
@@ -160,45 +192,108 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            context_b[slot][4 * path +: 4] = fresh_offset(slot);
 +            path_word[path][slot][15:0] = '0;
 +            mark[path][slot] = 1'b0;
++            recycled++;
 +        endfunction
 +
-+        // The write of a feedback word of the recycling order: acked and cwnd, and the mark. A write to a
-+        // marked path arms a drain test, which comes later in the order. The test is left out when acked and
-+        // sent already differ, because sent of a marked path stays as it is and a later word arms a test of
-+        // its own.
-+        function void apply_feedback(feedback_t word);
++        // a word of the recycling order joins the queue behind every entry that arrived before it
++        function void enqueue(feedback_t word);
++            entry_t entry;
 +            int position;
-+            drain_test_t test;
-+            path_word[word.path][word.slot][63:32] = {word.cwnd, word.acked};
-+            if (word.flag)
-+                mark[word.path][word.slot] = 1'b1;
-+            if (mark[word.path][word.slot] &&
-+                path_word[word.path][word.slot][47:32] == path_word[word.path][word.slot][31:16]) begin
-+                test.id = word.id;
-+                test.slot = word.slot;
-+                test.path = word.path;
-+                test.packets = 0;
-+                armed.push_back(test);
-+            end
-+            position = events_done.size();
-+            while (position > 0 && events_done[position - 1] > word.id)
++            entry.first = word.id;
++            entry.last = word.id;
++            entry.cycle = word.cycle;
++            entry.last_cycle = word.cycle;
++            entry.slot = word.slot;
++            entry.path = word.path;
++            entry.acked = word.acked;
++            entry.cwnd = word.cwnd;
++            entry.flag = word.flag;
++            position = queued.size();
++            while (position > 0 && queued[position - 1].cycle > word.cycle)
 +                position--;
-+            events_done.insert(position, word.id);
++            queued.insert(position, entry);
 +        endfunction
 +
-+        // A test placed at once after its write is a test at the feedback write, and a later one is a retest.
-+        // Either compares the acked and sent stored at its place in the order, and a recycle cancels every
-+        // test still armed for its path.
-+        function void drain_test(int index);
++        // a later word for the slot and path of a queued entry replaces its acked and cwnd and adds its flag
++        function void merge(int position, feedback_t word);
++            queued[position].last = word.id;
++            queued[position].last_cycle = word.cycle;
++            queued[position].acked = word.acked;
++            queued[position].cwnd = word.cwnd;
++            queued[position].flag |= word.flag;
++        endfunction
++
++        function int queued_for(bit [6:0] slot, int path);
++            for (int i = queued.size() - 1; i >= 0; i--)
++                if (queued[i].slot == slot && queued[i].path == path)
++                    return i;
++            return -1;
++        endfunction
++
++        // The head entry leaves a marked path drained, so its drain test passes at once or, as a retest, unless
++        // a later word of the path comes first. A test that fails at the write is left out, because sent of a
++        // marked path no longer changes and a later word of the path makes a test of its own.
++        function bit head_drains();
++            return queued.size() != 0 && (queued[0].flag || mark[queued[0].path][queued[0].slot]) &&
++                   queued[0].acked == path_word[queued[0].path][queued[0].slot][31:16];
++        endfunction
++
++        // a retest falls four cycles after its write, so at most three other writes come between them
++        function bit retest_due();
++            return armed.size() != 0 && armed[0].writes >= RETEST_DELAY - 1;
++        endfunction
++
++        // Write of the head entry, with the words merged into it. A marked path is tested in the cycle of the
++        // write, or a retest is armed when a segment is still in selection.
++        function void write_head(bit retest, ref int ids[$]);
++            entry_t entry;
 +            drain_test_t test;
-+            test = armed[index];
-+            armed.delete(index);
-+            if (!mark[test.path][test.slot] ||
-+                path_word[test.path][test.slot][47:32] != path_word[test.path][test.slot][31:16])
++            entry = queued.pop_front();
++            path_word[entry.path][entry.slot][63:32] = {entry.cwnd, entry.acked};
++            if (entry.flag)
++                mark[entry.path][entry.slot] = 1'b1;
++            if (entry.cycle > written_cycle)
++                written_cycle = entry.cycle;
++            foreach (armed[i])
++                armed[i].writes++;
++            foreach (ids[k])
++                note_done(ids[k]);
++            if (!mark[entry.path][entry.slot] || entry.acked != path_word[entry.path][entry.slot][31:16])
 +                return;
-+            recycle(test.slot, test.path);
++            if (!retest) begin
++                drain(entry.slot, entry.path);
++                return;
++            end
++            test.id = entry.first;
++            test.cycle = entry.cycle;
++            test.slot = entry.slot;
++            test.path = entry.path;
++            test.writes = 0;
++            test.packets = 0;
++            armed.push_back(test);
++        endfunction
++
++        function void note_done(int id);
++            int position;
++            position = events_done.size();
++            while (position > 0 && events_done[position - 1] > id)
++                position--;
++            events_done.insert(position, id);
++        endfunction
++
++        function void retest();
++            drain_test_t test;
++            test = armed.pop_front();
++            drain(test.slot, test.path);
++        endfunction
++
++        // a recycle cancels every retest still armed for its path
++        function void drain(bit [6:0] slot, int path);
++            if (!mark[path][slot] || path_word[path][slot][47:32] != path_word[path][slot][31:16])
++                return;
++            recycle(slot, path);
 +            for (int i = armed.size() - 1; i >= 0; i--)
-+                if (armed[i].slot == test.slot && armed[i].path == test.path)
++                if (armed[i].slot == slot && armed[i].path == path)
 +                    armed.delete(i);
 +        endfunction
 +
@@ -227,7 +322,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          // updates of a packet that has been issued on a path
          function void issue(segment_t segment, int path);
              bit [63:0] word;
-@@ -530,6 +661,8 @@
+@@ -530,6 +756,8 @@
              word[15:0] = word[15:0] + 16'd1;
              word[31:16] = word[31:16] + 16'(path_units(segment.bytes));
              path_word[path][slot] = word;
@@ -236,7 +331,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
      endclass
-@@ -590,6 +723,8 @@
+@@ -590,6 +818,8 @@
  
          branch       states[$];
          feedback_log feedback;
@@ -245,7 +340,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          access_t     accesses[$];
          int          next_access;
          segment_t    segments[$];
-@@ -618,6 +753,8 @@
+@@ -618,6 +848,8 @@
              states.delete();
              states.push_back(start);
              feedback.events.delete();
@@ -254,7 +349,18 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              accesses.delete();
              next_access = 0;
              segments.delete();
-@@ -663,14 +800,198 @@
+@@ -650,8 +882,8 @@
+             foreach (states[i]) begin
+                 found = 0;
+                 foreach (kept[k])
+-                    if (kept[k].path == states[i].path && same_bytes(kept[k].expected, states[i].expected) &&
+-                        kept[k].model.same(states[i].model)) begin
++                    if (kept[k].path == states[i].path && kept[k].expected.size() == states[i].expected.size() &&
++                        kept[k].model.same(states[i].model) && same_bytes(kept[k].expected, states[i].expected)) begin
+                         found = 1;
+                         break;
+                     end
+@@ -663,14 +895,253 @@
  
          // feedback
  
@@ -283,6 +389,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                    feedback.events[i].id = next_event++;
 +                    feedback.events[i].prior = latest_value(slot, path);
 +                    marking.push_back(feedback.events[i]);
++                    queue_word(feedback.events[i]);
 +                end else begin
 +                    kept.push_back(feedback.events[i]);
 +                end
@@ -291,6 +398,51 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            word.id = next_event++;
 +            word.prior = latest_value(slot, path);
 +            marking.push_back(word);
++            queue_word(word);
++        endfunction
++
++        function branch twin(branch original);
++            branch other;
++            other = new(original.model.copy());
++            other.expected = original.expected;
++            other.path = original.path;
++            return other;
++        endfunction
++
++        // A word merges into the queued entry of its slot and path while that entry may still wait, and
++        // otherwise is appended. A word that arrived before an entry already written was written before it.
++        function void queue_word(feedback_t word);
++            branch next[$];
++            branch child;
++            rqpg_model m;
++            int position;
++            foreach (states[i]) begin
++                m = states[i].model;
++                if (word.cycle < m.written_cycle) begin
++                    m.path_word[word.path][word.slot][63:32] = {word.cwnd, word.acked};
++                    m.note_done(word.id);
++                    next.push_back(states[i]);
++                    continue;
++                end
++                position = m.queued_for(word.slot, word.path);
++                if (position >= 0 && word.cycle < m.queued[position].cycle + FEEDBACK_WINDOW) begin
++                    child = twin(states[i]);
++                    child.model.merge(position, word);
++                    next.push_back(child);
++                end
++                m.enqueue(word);
++                next.push_back(states[i]);
++            end
++            states = next;
++        endfunction
++
++        // the words that the head entry of a state carries
++        function void head_ids(rqpg_model m, ref int ids[$]);
++            ids.delete();
++            foreach (marking[i])
++                if (marking[i].slot == m.queued[0].slot && marking[i].path == m.queued[0].path &&
++                    marking[i].id >= m.queued[0].first && marking[i].id <= m.queued[0].last)
++                    ids.push_back(marking[i].id);
 +        endfunction
 +
 +        // acked and cwnd after the last word of the recycling order for a path, or as stored before it
@@ -352,27 +504,26 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            return 0;
 +        endfunction
 +
-+        // a word of the recycling order that a state may apply next, before a boundary at the given cycle
-+        function bit event_ready(rqpg_model m, int index, longint cycle);
-+            if (m.event_done(marking[index].id) || marking[index].cycle >= cycle)
++        // the head entry of a state may be written before a boundary at the given cycle, after every access
++        // answered before its last word arrived
++        function bit head_ready(rqpg_model m, longint cycle, int lead);
++            if (m.queued.size() == 0 || m.queued[0].last_cycle + lead >= cycle || m.retest_due())
 +                return 0;
 +            for (int k = m.applied; k < next_access; k++)
-+                if (accesses[access_position(k)].acked && accesses[access_position(k)].ack_cycle <= marking[index].cycle)
-+                    return 0;
-+            for (int i = 0; i < index; i++)
-+                if (marking[i].slot == marking[index].slot && marking[i].path == marking[index].path &&
-+                    !m.event_done(marking[i].id))
++                if (accesses[access_position(k)].acked &&
++                    accesses[access_position(k)].ack_cycle <= m.queued[0].last_cycle)
 +                    return 0;
 +            return 1;
 +        endfunction
 +
-+        // every state reachable from m by table writes in order and words of the recycling order in any order
-+        // that keeps each path's words in arrival order
-+        function void expand(rqpg_model start, longint cycle, bit acked_only, ref rqpg_model found[$]);
++        // Every state reachable from m by table writes in order, the queue's writes in its order, and the
++        // retests in the order of their writes. A write to a marked path tests at once or arms a retest.
++        function void expand(rqpg_model start, longint cycle, bit acked_only, int lead, ref rqpg_model found[$]);
 +            rqpg_model work[$];
 +            rqpg_model m;
 +            rqpg_model next;
 +            int position;
++            int ids[$];
 +            bit known;
 +            found.delete();
 +            work.push_back(start);
@@ -381,8 +532,10 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                resolve_reads(m, cycle);
 +                known = 0;
 +                foreach (found[i])
-+                    if (found[i].same(m))
++                    if (found[i].same(m)) begin
 +                        known = 1;
++                        break;
++                    end
 +                if (known)
 +                    continue;
 +                found.push_back(m);
@@ -395,25 +548,33 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                        work.push_back(next);
 +                    end
 +                end
-+                foreach (marking[i])
-+                    if (event_ready(m, i, cycle)) begin
++                if (head_ready(m, cycle, lead)) begin
++                    head_ids(m, ids);
++                    if (m.head_drains()) begin
 +                        next = m.copy();
-+                        next.apply_feedback(marking[i]);
++                        next.write_head(1'b1, ids);
 +                        work.push_back(next);
 +                    end
-+                foreach (m.armed[i]) begin
 +                    next = m.copy();
-+                    next.drain_test(i);
++                    next.write_head(1'b0, ids);
++                    work.push_back(next);
++                end
++                if (m.armed.size() != 0) begin
++                    next = m.copy();
++                    next.retest();
 +                    work.push_back(next);
 +                end
 +            end
 +        endfunction
 +
-+        // an access comes after every word written before its request and before every word that arrived after
-+        // its answer
++        // An access comes after every word that arrived before its request, since the queue is empty when it
++        // acts, and before every word that arrived after its answer.
 +        function bit access_in_order(rqpg_model m, int position);
 +            if (m.armed.size() != 0)
 +                return 0;
++            foreach (m.queued[i])
++                if (m.queued[i].cycle < accesses[position].request_cycle)
++                    return 0;
 +            if (!events_complete(m, accesses[position].request_cycle))
 +                return 0;
 +            if (accesses[position].acked)
@@ -423,14 +584,14 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            return 1;
 +        endfunction
 +
-+        // a word written into the banks before the given cycle is in every state, and so is its drain test
++        // an entry whose first word arrived before the bound is written, and its retest is made
 +        function bit events_complete(rqpg_model m, longint limit);
-+            foreach (marking[i]) begin
-+                if (marking[i].cycle + FEEDBACK_WINDOW <= limit && !m.event_done(marking[i].id))
++            foreach (m.queued[i])
++                if (m.queued[i].cycle + FEEDBACK_WINDOW <= limit)
 +                    return 0;
-+                if (marking[i].cycle + FEEDBACK_WINDOW + RETEST_DELAY <= limit && m.test_armed(marking[i].id))
++            foreach (m.armed[i])
++                if (m.armed[i].cycle + FEEDBACK_WINDOW + RETEST_DELAY <= limit)
 +                    return 0;
-+            end
 +            return 1;
 +        endfunction
 +
@@ -455,17 +616,21 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
          function void commit_feedback(longint now);
-@@ -696,7 +1017,8 @@
+@@ -694,9 +1165,12 @@
+             rqpg_model m;
+             segment_t segment;
              int mtu;
++            // the offsets alone may differ, after two recycles of one slot in an order that no packet has shown
              m = model();
              foreach (states[i])
 -                if (states[i].model.context_b[wqe.slot] != m.context_b[wqe.slot])
 +                if (states[i].model.context_b[wqe.slot][63:32] != m.context_b[wqe.slot][63:32] ||
-+                    (marking.size() == 0 && states[i].model.context_b[wqe.slot] != m.context_b[wqe.slot]))
++                    (marking.size() == 0 && states[i].model.recycled == 0 && m.recycled == 0 &&
++                     states[i].model.context_b[wqe.slot] != m.context_b[wqe.slot]))
                      error = $sformatf("bench: context B of slot %0d is ambiguous when its WQE is taken", wqe.slot);
              if (m.slot_discards(wqe.slot))
                  return 1;
-@@ -752,6 +1074,10 @@
+@@ -752,6 +1226,10 @@
                  path = (access.address - ADDR_PATH) >> 8;
                  if (path < NUM_PATHS && feedback.pending_for(access.address[7:1], path))
                      error = $sformatf("bench: register write to 0x%03h meets feedback in flight", access.address);
@@ -476,7 +641,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              m.write_register(access.address, access.data);
              m.applied = access.id + 1;
-@@ -767,6 +1093,8 @@
+@@ -767,6 +1245,8 @@
                  position = access_position(m.applied);
                  if (accesses[position].write || accesses[position].request_cycle >= cycle)
                      return;
@@ -485,7 +650,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  value = m.read_register(accesses[position].address);
                  if (!accesses[position].acked) begin
                      known = 0;
-@@ -829,7 +1157,12 @@
+@@ -829,7 +1309,12 @@
                  if (path >= NUM_PATHS) begin
                      good = value == 0;
                  end else begin
@@ -499,7 +664,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      good = 0;
                      foreach (values[v])
                          if (values[v] == value)
-@@ -851,19 +1184,35 @@
+@@ -851,19 +1336,35 @@
          // apply every answered access to every state; only when nothing is inside the block
          function bit settle(longint now);
              branch kept[$];
@@ -515,7 +680,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            rqpg_model reached[$];
 +            if (marking.size() != 0) begin
 +                foreach (states[i]) begin
-+                    expand(states[i].model, now + 1, 1'b1, reached);
++                    expand(states[i].model, now + 1, 1'b1, 0, reached);
 +                    foreach (reached[r]) begin
 +                        position = access_position(reached[r].applied);
 +                        if ((reached[r].applied == next_access || !accesses[position].acked) &&
@@ -545,7 +710,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              if (kept.size() == 0) begin
                  error = "a register read disagrees with every admissible order of accesses and packets";
-@@ -878,6 +1227,7 @@
+@@ -878,6 +1379,7 @@
              drop_finished_accesses();
              commit_feedback(now);
              remove_duplicates();
@@ -553,7 +718,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              return 1;
          endfunction
  
-@@ -912,7 +1262,7 @@
+@@ -912,7 +1414,7 @@
              int room;
              bit wins;
              slot = segment.wqe.slot;
@@ -562,20 +727,22 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              paths.delete();
              for (int p = 0; p < NUM_PATHS; p++) begin
                  if (!enables[p])
-@@ -957,6 +1307,7 @@
+@@ -957,6 +1459,9 @@
              int udp;
              bit [15:0] port;
              bit must;
 +            rqpg_model reached[$];
++            byte_queue_t built [string];
++            string key;
  
              if (segments.size() == 0) begin
                  error = "a packet left the block with no WQE to carry it";
-@@ -970,6 +1321,15 @@
+@@ -970,6 +1475,15 @@
  
              foreach (states[i]) begin
                  m = states[i].model;
 +                if (marking.size() != 0) begin
-+                    expand(m.copy(), cycle, 1'b0, reached);
++                    expand(m.copy(), cycle, 1'b0, FEEDBACK_LEAD - 1, reached);
 +                    foreach (reached[r])
 +                        if (events_complete(reached[r], segment.wqe_cycle) && !reached[r].retest_overdue()) begin
 +                            child = new(reached[r]);
@@ -586,7 +753,29 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  if (m.applied == next_access) begin
                      children.push_back(states[i]);
                      continue;
-@@ -1039,6 +1399,7 @@
+@@ -1022,12 +1536,19 @@
+                     foreach (paths[k])
+                         if (m.source_port(segment.wqe.slot, paths[k]) == port)
+                             matching.push_back(paths[k]);
+-                if (paths.size() == 1)
++                if (paths.size() == 1 && (marking.size() == 0 || m.source_port(segment.wqe.slot, paths[0]) == port))
+                     matching.push_back(paths[0]);
+                 foreach (matching[k]) begin
+                     child = new(k == matching.size() - 1 ? m : m.copy());
+                     child.path = matching[k];
+-                    child.model.build_packet(segment, matching[k], child.expected);
++                    key = $sformatf("%0d %0d %h %h", m.applied, matching[k], m.context_a[segment.wqe.slot],
++                                    m.context_b[segment.wqe.slot]);
++                    if (built.exists(key)) begin
++                        child.expected = built[key];
++                    end else begin
++                        child.model.build_packet(segment, matching[k], child.expected);
++                        built[key] = child.expected;
++                    end
+                     child.model.issue(segment, matching[k]);
+                     next.push_back(child);
+                 end
+@@ -1039,6 +1560,7 @@
              end
              states = next;
              remove_duplicates();

@@ -39,14 +39,14 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles); every recycling run fails on the base RTL | make bench-final: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | e4a8e0f |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (110 flags, 98 recycles, 13 pairs of words for one slot within three cycles, at most 5 paths of one slot marked at once, 1,641 packets) against a reference model that keeps the specification's order of drain tests and recycles; every recycling run fails on the base RTL | make bench-final with -j 4 (7 min 47 s, the twelve runs 31.2 s in all): lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | - |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout, and the final revision not yet judged | runs/eco_fourth.rst, runs/signoff.csv | 4fb02b3 |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the fourth ECO round: detailed routing with no violation, the GDS, a full sign-off run in which every check passes, every project check (four-state, SLVT, utilization, scan shift, clock-tree slew and floorplan), and the hand-off views (`make views-files`). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the fourth ECO round: detailed routing with no violation, the GDS, a full sign-off run in which every check passes, every project check (four-state, SLVT, utilization, scan shift, clock-tree slew and floorplan), and the hand-off views (`make views-files`). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with close words and no cap on marks, with mutants 30 of 30 and 19 of 20, and its placement, clock tree and global route in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
 
 Open:
 
@@ -55,7 +55,8 @@ Open:
 * Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
 * The final revision's detailed route, ECO rounds, sign-off and views, and release 1.0. A detailed route takes about 3.5 hours and each routed ECO round 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB.
-* The final revision's reference model follows only a restricted random recycling run: it lets two recycles of one slot happen in either order and lets a drain test wait past a later word of the same path, both looser than the specification, so the random run keeps its flagged words apart and at most three paths marked.
+* The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. In the bench's draw (seed 21) no slot had all six paths marked at once. Runs of recycle_random alone with seeds 1 to 6, outside the bench, all passed, four of them with all six paths of a slot marked and five with drains sent while the block waited.
+* The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
 ## Tools
