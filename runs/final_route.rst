@@ -1,0 +1,60 @@
+Final revision: detailed route
+==============================
+
+``make final-route`` at commit 2ea2070 routed the final revision in detail with the base revision's routing stage, 8 threads, from the clock tree and global route of :doc:`final_placement`, which were kept. It ran alone on the machine, beside simulation runs of up to 4 threads. An earlier start of the routing stage ended in the router's second pass when every run on the machine was stopped, and the stage was run again.
+
+Router
+------
+
+==========  ==========================  ==========================  ==========================  ==========================
+pass        base (837261d), violations  base (837261d), minutes     final, violations           final, minutes
+==========  ==========================  ==========================  ==========================  ==========================
+0           37,537                      41.0                        37,599                      47.1
+1           7,483                       59.6                        6,964                       72.2
+2           5,355                       47.2                        4,990                       56.2
+3           337                         31.8                        300                         34.1
+4           47                          9.4                         50                          10.9
+5           3                           8.2                         14                          8.9
+6           3                           0.4                         3                           7.2
+==========  ==========================  ==========================  ==========================  ==========================
+
+Detailed routing took 3 hours 57 minutes (28.2 CPU hours) with a peak of 41.7 GB, and the stage 4 hours 3 minutes (14,585 s), against 3 hours 18 minutes and 39.6 GB for the base revision (:doc:`route_fourth`). The final revision has 8% more cells and 420 clock gates against 164, and each of the first three passes took 6 to 13 minutes longer. The peak again came in pass 1.
+
+Three metal-spacing violations against the supply rails remain on M3, the same class as the base revision's three:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:u_csr.g_dest\[10\].g_gate\[3\].u_gate.gated_clk net:VSS
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_u_recycle.g_mark\[15\].row_clk
+    violation type: Metal Spacing
+        srcs: net:dest_ipv6\[18\] net:VSS
+
+The first ECO round routes those three nets again. The stage found no antenna violation, placed 697,164 fillers and wrote final.odb, final.def, final.v and its own extraction. The GDS (787,092 instances of 128 masters) passed the project's stream check. The layout holds 83,566 standard cells of 13,282 um2 (taps and fill out), against 78,253 cells and 12,181 um2 on the base revision's fourth ECO round.
+
+Timing
+------
+
+The routing stage's own extraction gives setup -22.0 ps at SS (total -246.6 ps) and hold -30.9 ps at FF. ``signoff run signoff/rqpg_final.toml --only parasitics -D layout=final`` (build/final/rqpg/signoff_final, 5 minutes) then extracted the layout for the first ECO round. On that extraction the round read:
+
+::
+
+    tns max -246.6
+    worst slack max -22.0
+    worst slack min -20.4
+    clock pins over 64 ps at the slow corner: 28, worst 108.7 ps
+
+plus 103 data pins over the 320 ps slew limit at SS, worst 373.5 ps at place6838/A.
+
+The setup misses are on the path-select banks' write pins (wmask_in of bank 0, wdata_in of bank 2, ren_in of bank 4) and on the enables of four recycling-mark row gates, 24 endpoints in all. The worst path, from the feedback queue's entry_path register to ren_in of bank 4, holds three hold buffers (HB4xp67) of 113, 77 and 137 ps, 327 ps of its 974 ps. They were put there by the hold repair of the tree and global-route stages, which timed the macro inputs without their 33 ps of setup uncertainty (flow/load.tcl, listed in the README), so the buffers appeared to fit. The second and fourth ECO rounds give that uncertainty back and repair setup, as on the base revision.
+
+First ECO round
+---------------
+
+``make final-views`` then started the final revision's ECO rounds with the base revision's scripts. The first round put 38 clock repeaters and one driver copy on 24 clock nets, repaired 33 data-slew violations with 44 buffers on 30 nets and 4 resized cells, and repaired hold at 267 endpoints with 236 buffers, for setup -21.8 ps and hold +6.0 ps before routing. It routes 3,152 nets again, among them 610 scan enable nets and 1,922 nets with a pin grazed by a gcell line (the eco_route workaround), and the two cells of flow/eco_reroute.txt, which the final netlist contains under the same names.
+
+Not run
+-------
+
+The first round's routing had not ended when this record was written. The later ECO rounds, sign-off, the project's checks and the views of the final revision have not been run. No sign-off run was made on this layout before the ECO rounds, since its extraction already shows the misses that the rounds are written for.

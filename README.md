@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not yet been routed in detail. The final revision is placed and globally routed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not been through its ECO rounds or sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst), and is routed in detail by the base revision's scripts at commit 2ea2070 with three metal-spacing violations left for its first ECO round, setup -22.0 ps at SS and hold -20.4 ps at FF on sign-off's extraction (runs/final_route.rst, picture in runs/final_routed.png). Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -54,7 +54,7 @@ Open:
 * The port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at. The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan and is left for a rebuild of both. Sign-off is not affected.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's detailed route, ECO rounds, sign-off and views, and release 1.0. A detailed route takes about 3.5 hours and each routed ECO round 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB.
+* The final revision's ECO rounds, sign-off and views, and release 1.0. Its detailed route took 4 hours 3 minutes, and each routed ECO round takes 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. Its setup misses (-22.0 ps, 24 endpoints at the path-select banks' write pins and the recycling-mark gates) run through hold buffers that the tree and global-route stages placed while the macro inputs lacked their setup uncertainty.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. In the bench's draw (seed 21) no slot had all six paths marked at once. Runs of recycle_random alone with seeds 1 to 6, outside the bench, all passed, four of them with all six paths of a slot marked and five with drains sent while the block waited.
 * The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles. It lets a feedback word count before a packet when the word arrived at least 11 cycles before the packet's first beat, one cycle looser than the 12 that the specification's pipeline table gives. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
