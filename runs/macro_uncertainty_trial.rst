@@ -13,7 +13,7 @@ A copy of the checkout at commit 7854a57 had set_macro_hold_margin also set the 
     set_clock_uncertainty -hold 28 $clocks
     set_clock_uncertainty -setup $setup_uncertainty $clocks
 
-With that change alone, flow/cts.tcl, flow/cts_shift.tcl and flow/route_global.tcl were run on the final revision's placed database with 4 threads into a scratch folder (14 min, 1 min and 15.5 min). The committed flow/load.tcl is unchanged, because the change reruns every stage from the tree on for both revisions, and the base revision's layout that passes sign-off was built without it.
+With that change alone, flow/cts.tcl, flow/cts_shift.tcl and flow/route_global.tcl were run on the final revision's placed database with 4 threads into a scratch folder (14 min, 1 min and 15.5 min). The committed flow/load.tcl is unchanged, because every stage hashes that file, so the change reruns both revisions from the floorplan, and the base revision's layout that passes sign-off was built without it.
 
 Results
 -------

@@ -52,7 +52,7 @@ Open:
 
 * The base revision's sign-off rests on a layout built stage by stage, not on one `make signoff` from a clean checkout. That run has never been made: the base revision alone is a detailed route of about 3.5 hours and three routed ECO rounds of 2.5 to 3.3 hours each, and the router's 44 GB allows one route at a time on this machine, so the rebuild is longer than a session.
 * The port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at. The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
-* Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the clock tree on and is left for a rebuild of both. Sign-off is not affected. A trial of the fix on the final revision's placement, through the tree and global route, moved the worst setup slack from -18.0 ps to +23.7 ps on the same timing script, with the path-select bank's ren_in path from -18.0 ps to no longer among the ten worst (runs/macro_uncertainty_trial.rst).
+* Every stage from the clock tree on times the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. The ECO rounds give it back. The fix in flow/load.tcl rebuilds both revisions from the floorplan, since every stage hashes that file, and is left for a rebuild of both. Sign-off is not affected. A trial of the fix on the final revision's placement, through the tree and global route, moved the worst setup slack from -18.0 ps to +23.7 ps on the same timing script, with the path-select bank's ren_in path from -18.0 ps to no longer among the ten worst (runs/macro_uncertainty_trial.rst).
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
 * The final revision's ECO rounds, sign-off and views, and release 1.0. Its detailed route took 4 hours 3 minutes, and each routed ECO round takes 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. Its setup misses (-22.0 ps, 24 endpoints at the path-select banks' write pins and the recycling-mark gates) run through hold buffers that the tree and global-route stages placed while the macro inputs lacked their setup uncertainty.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. In the bench's draw (seed 21) no slot had all six paths marked at once. Runs of recycle_random alone with seeds 1 to 6, outside the bench, all passed, four of them with all six paths of a slot marked and five with drains sent while the block waited.
