@@ -1,20 +1,34 @@
 diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
---- a/model/rqpg_model_pkg.sv	2026-12-26 10:52:44.831758807 +0000
-+++ b/model/rqpg_model_pkg.sv	2026-12-26 11:44:44.422456761 +0000
-@@ -3,6 +3,12 @@
+--- a/model/rqpg_model_pkg.sv	2026-12-26 16:00:41.649174425 +0000
++++ b/model/rqpg_model_pkg.sv	2026-12-26 16:44:16.611176618 +0000
+@@ -3,6 +3,18 @@
      import rqpg_pkg::NUM_PATHS;
  
      localparam int FEEDBACK_WINDOW = 24;
 +    localparam int RETEST_DELAY = 4;
 +
-+    // A word that arrives in cycle a is written from a + 2 and seen by a segment in cycle 0 from a + 3, whose
-+    // first beat leaves 9 cycles later. The model places a word before a packet only when it arrived at least
-+    // this many cycles before the packet's first beat, one cycle short of the 12 so that an edge is spare.
-+    localparam int FEEDBACK_LEAD = 11;
++    // A word that arrives in cycle a is written from a + 2 and seen by a segment whose cycle 0 is a + 3 or
++    // later, so a packet that shows it has its first beat on pkt_* in a + 12 or later, and a packet that shows
++    // the retest it arms in a + 16 or later. The word is written by a + 24 and its retest made by a + 28, so a
++    // segment whose cycle 0 is a + 25 or later shows the word, and one from a + 29 shows the retest.
++    localparam int FEEDBACK_LEAD = 12;
++    localparam int RETEST_LEAD = FEEDBACK_LEAD + RETEST_DELAY;
++
++    // cycle 0 of a segment comes at least 3 cycles after its WQE's transfer and 2 after the segment before
++    localparam int ISSUE_LEAD = 3;
++    localparam int ISSUE_SPACING = 2;
      localparam bit [31:0] ID_VALUE = 32'h52515047;
      localparam int UDP_PORT = 4791;
  
-@@ -53,6 +59,9 @@
+@@ -45,6 +57,7 @@
+         int unsigned frame;
+         int          delivered;
+         longint      wqe_cycle;
++        longint      earliest;
+     } segment_t;
+ 
+     typedef struct {
+@@ -53,6 +66,9 @@
          int        path;
          bit [15:0] acked;
          bit [15:0] cwnd;
@@ -24,7 +38,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
      } feedback_t;
  
      typedef struct {
-@@ -66,6 +75,29 @@
+@@ -66,6 +82,30 @@
          bit [31:0] read_value;
      } access_t;
  
@@ -32,6 +46,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +    typedef struct {
 +        int        id;
 +        longint    cycle;
++        longint    last_cycle;
 +        bit [6:0]  slot;
 +        int        path;
 +        int        writes;
@@ -54,7 +69,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
      function automatic wqe_t unpack_wqe(logic [127:0] data);
          wqe_t wqe;
          wqe.slot = data[6:0];
-@@ -80,13 +112,16 @@
+@@ -80,13 +120,16 @@
          return {wqe.rkey, wqe.va, wqe.length, wqe.write, wqe.slot};
      endfunction
  
@@ -72,7 +87,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          return word;
      endfunction
  
-@@ -218,6 +253,15 @@
+@@ -218,6 +261,15 @@
          int         applied;
          bit [31:0]  read_candidates [$];
  
@@ -88,7 +103,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          function new();
              reset();
          endfunction
-@@ -226,8 +270,10 @@
+@@ -226,8 +278,10 @@
              for (int s = 0; s < 128; s++) begin
                  context_a[s] = '0;
                  context_b[s] = '0;
@@ -100,7 +115,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              ip_config = 16'h0040;
              src_mac = '0;
-@@ -240,6 +286,11 @@
+@@ -240,6 +294,11 @@
              end
              applied = 0;
              read_candidates.delete();
@@ -112,7 +127,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
          function rqpg_model copy();
-@@ -257,6 +308,12 @@
+@@ -257,6 +316,12 @@
              other.dest_ipv6 = dest_ipv6;
              other.applied = applied;
              other.read_candidates = read_candidates;
@@ -125,7 +140,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              return other;
          endfunction
  
-@@ -266,6 +323,21 @@
+@@ -266,6 +331,21 @@
              foreach (read_candidates[i])
                  if (other.read_candidates[i] != read_candidates[i])
                      return 0;
@@ -147,7 +162,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              for (int s = 0; s < 128; s++) begin
                  if (context_a[s] != other.context_a[s] || context_b[s] != other.context_b[s])
                      return 0;
-@@ -351,6 +423,7 @@
+@@ -351,6 +431,7 @@
                      path_word[path][slot][63:32] = data;
                  else
                      path_word[path][slot][31:0] = data;
@@ -155,7 +170,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  return;
              end
              if (address >= 12'h600)
-@@ -410,6 +483,16 @@
+@@ -410,6 +491,16 @@
              return enables;
          endfunction
  
@@ -172,7 +187,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          function bit slot_discards(bit [6:0] slot);
              return slot_mtu(slot) == 0 || slot_enables(slot) == 0;
          endfunction
-@@ -520,6 +603,149 @@
+@@ -520,6 +611,150 @@
                  packet.push_back(crc[8 * i +: 8]);
          endfunction
  
@@ -266,6 +281,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            end
 +            test.id = entry.first;
 +            test.cycle = entry.cycle;
++            test.last_cycle = entry.last_cycle;
 +            test.slot = entry.slot;
 +            test.path = entry.path;
 +            test.writes = 0;
@@ -322,7 +338,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          // updates of a packet that has been issued on a path
          function void issue(segment_t segment, int path);
              bit [63:0] word;
-@@ -530,6 +756,8 @@
+@@ -530,6 +765,8 @@
              word[15:0] = word[15:0] + 16'd1;
              word[31:16] = word[31:16] + 16'(path_units(segment.bytes));
              path_word[path][slot] = word;
@@ -331,7 +347,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
      endclass
-@@ -590,6 +818,8 @@
+@@ -590,10 +827,13 @@
  
          branch       states[$];
          feedback_log feedback;
@@ -340,7 +356,12 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          access_t     accesses[$];
          int          next_access;
          segment_t    segments[$];
-@@ -618,6 +848,8 @@
+         segment_t    current;
++        longint      earliest_issue;
+         bit          in_packet;
+         int          beat;
+         longint      open_request;
+@@ -618,9 +858,12 @@
              states.delete();
              states.push_back(start);
              feedback.events.delete();
@@ -349,7 +370,11 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              accesses.delete();
              next_access = 0;
              segments.delete();
-@@ -650,8 +882,8 @@
++            earliest_issue = 0;
+             in_packet = 0;
+             beat = 0;
+             open_request = -1;
+@@ -650,8 +893,8 @@
              foreach (states[i]) begin
                  found = 0;
                  foreach (kept[k])
@@ -360,7 +385,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                          found = 1;
                          break;
                      end
-@@ -663,14 +895,253 @@
+@@ -663,14 +906,255 @@
  
          // feedback
  
@@ -425,7 +450,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                    continue;
 +                end
 +                position = m.queued_for(word.slot, word.path);
-+                if (position >= 0 && word.cycle < m.queued[position].cycle + FEEDBACK_WINDOW) begin
++                if (position >= 0 && word.cycle + 2 <= m.queued[position].cycle + FEEDBACK_WINDOW) begin
 +                    child = twin(states[i]);
 +                    child.model.merge(position, word);
 +                    next.push_back(child);
@@ -504,10 +529,10 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            return 0;
 +        endfunction
 +
-+        // the head entry of a state may be written before a boundary at the given cycle, after every access
-+        // answered before its last word arrived
-+        function bit head_ready(rqpg_model m, longint cycle, int lead);
-+            if (m.queued.size() == 0 || m.queued[0].last_cycle + lead >= cycle || m.retest_due())
++        // the head entry of a state may be written when its last word arrived by the given cycle, after every
++        // access answered before that word arrived
++        function bit head_ready(rqpg_model m, longint written_by);
++            if (m.queued.size() == 0 || m.queued[0].last_cycle > written_by || m.retest_due())
 +                return 0;
 +            for (int k = m.applied; k < next_access; k++)
 +                if (accesses[access_position(k)].acked &&
@@ -517,8 +542,10 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +        endfunction
 +
 +        // Every state reachable from m by table writes in order, the queue's writes in its order, and the
-+        // retests in the order of their writes. A write to a marked path tests at once or arms a retest.
-+        function void expand(rqpg_model start, longint cycle, bit acked_only, int lead, ref rqpg_model found[$]);
++        // retests in the order of their writes. A write to a marked path tests at once or arms a retest. Only
++        // entries and retests whose last word arrived by written_by and retested_by take part.
++        function void expand(rqpg_model start, longint cycle, bit acked_only, longint written_by,
++                             longint retested_by, ref rqpg_model found[$]);
 +            rqpg_model work[$];
 +            rqpg_model m;
 +            rqpg_model next;
@@ -548,7 +575,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                        work.push_back(next);
 +                    end
 +                end
-+                if (head_ready(m, cycle, lead)) begin
++                if (head_ready(m, written_by)) begin
 +                    head_ids(m, ids);
 +                    if (m.head_drains()) begin
 +                        next = m.copy();
@@ -559,7 +586,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +                    next.write_head(1'b0, ids);
 +                    work.push_back(next);
 +                end
-+                if (m.armed.size() != 0) begin
++                if (m.armed.size() != 0 && m.armed[0].last_cycle <= retested_by) begin
 +                    next = m.copy();
 +                    next.retest();
 +                    work.push_back(next);
@@ -616,7 +643,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
          endfunction
  
          function void commit_feedback(longint now);
-@@ -694,9 +1165,12 @@
+@@ -694,9 +1178,12 @@
              rqpg_model m;
              segment_t segment;
              int mtu;
@@ -630,7 +657,18 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      error = $sformatf("bench: context B of slot %0d is ambiguous when its WQE is taken", wqe.slot);
              if (m.slot_discards(wqe.slot))
                  return 1;
-@@ -752,6 +1226,10 @@
+@@ -710,6 +1197,10 @@
+                 segment.index = k;
+                 segment.offset = k * mtu;
+                 segment.bytes = (wqe.length - segment.offset < mtu) ? wqe.length - segment.offset : mtu;
++                segment.earliest = cycle + ISSUE_LEAD;
++                if (segment.earliest < earliest_issue + ISSUE_SPACING)
++                    segment.earliest = earliest_issue + ISSUE_SPACING;
++                earliest_issue = segment.earliest;
+                 segments.push_back(segment);
+             end
+             return 0;
+@@ -752,6 +1243,10 @@
                  path = (access.address - ADDR_PATH) >> 8;
                  if (path < NUM_PATHS && feedback.pending_for(access.address[7:1], path))
                      error = $sformatf("bench: register write to 0x%03h meets feedback in flight", access.address);
@@ -641,7 +679,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              m.write_register(access.address, access.data);
              m.applied = access.id + 1;
-@@ -767,6 +1245,8 @@
+@@ -767,6 +1262,8 @@
                  position = access_position(m.applied);
                  if (accesses[position].write || accesses[position].request_cycle >= cycle)
                      return;
@@ -650,7 +688,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  value = m.read_register(accesses[position].address);
                  if (!accesses[position].acked) begin
                      known = 0;
-@@ -829,7 +1309,12 @@
+@@ -829,7 +1326,12 @@
                  if (path >= NUM_PATHS) begin
                      good = value == 0;
                  end else begin
@@ -664,7 +702,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      good = 0;
                      foreach (values[v])
                          if (values[v] == value)
-@@ -851,19 +1336,35 @@
+@@ -851,19 +1353,35 @@
          // apply every answered access to every state; only when nothing is inside the block
          function bit settle(longint now);
              branch kept[$];
@@ -680,7 +718,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
 +            rqpg_model reached[$];
 +            if (marking.size() != 0) begin
 +                foreach (states[i]) begin
-+                    expand(states[i].model, now + 1, 1'b1, 0, reached);
++                    expand(states[i].model, now + 1, 1'b1, now, now, reached);
 +                    foreach (reached[r]) begin
 +                        position = access_position(reached[r].applied);
 +                        if ((reached[r].applied == next_access || !accesses[position].acked) &&
@@ -710,7 +748,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              end
              if (kept.size() == 0) begin
                  error = "a register read disagrees with every admissible order of accesses and packets";
-@@ -878,6 +1379,7 @@
+@@ -878,6 +1396,7 @@
              drop_finished_accesses();
              commit_feedback(now);
              remove_duplicates();
@@ -718,7 +756,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              return 1;
          endfunction
  
-@@ -912,7 +1414,7 @@
+@@ -912,7 +1431,7 @@
              int room;
              bit wins;
              slot = segment.wqe.slot;
@@ -727,7 +765,19 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              paths.delete();
              for (int p = 0; p < NUM_PATHS; p++) begin
                  if (!enables[p])
-@@ -957,6 +1459,9 @@
+@@ -944,8 +1463,9 @@
+             end
+         endfunction
+ 
+-        // first beat of a packet: fork over the accesses that may come before it and over feedback timing
+-        function bit packet_start(bit [511:0] data, longint cycle);
++        // First beat of a packet, taken in cycle and first shown on pkt_* in shown: fork over the accesses that
++        // may come before it and over feedback timing.
++        function bit packet_start(bit [511:0] data, longint cycle, longint shown = -1);
+             segment_t segment;
+             branch children[$];
+             branch next[$];
+@@ -957,11 +1477,16 @@
              int udp;
              bit [15:0] port;
              bit must;
@@ -737,14 +787,21 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
  
              if (segments.size() == 0) begin
                  error = "a packet left the block with no WQE to carry it";
-@@ -970,6 +1475,15 @@
+                 return 0;
+             end
++            if (shown < 0)
++                shown = cycle;
+             commit_feedback(cycle);
+             segment = segments.pop_front();
+             current = segment;
+@@ -970,6 +1495,15 @@
  
              foreach (states[i]) begin
                  m = states[i].model;
 +                if (marking.size() != 0) begin
-+                    expand(m.copy(), cycle, 1'b0, FEEDBACK_LEAD - 1, reached);
++                    expand(m.copy(), cycle, 1'b0, shown - FEEDBACK_LEAD, shown - RETEST_LEAD, reached);
 +                    foreach (reached[r])
-+                        if (events_complete(reached[r], segment.wqe_cycle) && !reached[r].retest_overdue()) begin
++                        if (events_complete(reached[r], segment.earliest - 1) && !reached[r].retest_overdue()) begin
 +                            child = new(reached[r]);
 +                            children.push_back(child);
 +                        end
@@ -753,7 +810,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  if (m.applied == next_access) begin
                      children.push_back(states[i]);
                      continue;
-@@ -1022,12 +1536,19 @@
+@@ -1022,12 +1556,19 @@
                      foreach (paths[k])
                          if (m.source_port(segment.wqe.slot, paths[k]) == port)
                              matching.push_back(paths[k]);
@@ -775,7 +832,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      child.model.issue(segment, matching[k]);
                      next.push_back(child);
                  end
-@@ -1039,6 +1560,7 @@
+@@ -1039,6 +1580,7 @@
              end
              states = next;
              remove_duplicates();
