@@ -1,6 +1,6 @@
 diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
---- a/model/rqpg_model_pkg.sv	2026-12-26 16:00:41.649174425 +0000
-+++ b/model/rqpg_model_pkg.sv	2026-12-26 16:44:16.611176618 +0000
+--- a/model/rqpg_model_pkg.sv	2026-12-26 17:40:16.124739293 +0000
++++ b/model/rqpg_model_pkg.sv	2026-12-26 17:40:16.126922572 +0000
 @@ -3,6 +3,18 @@
      import rqpg_pkg::NUM_PATHS;
  
@@ -756,7 +756,18 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              return 1;
          endfunction
  
-@@ -912,7 +1431,7 @@
+@@ -901,8 +1420,8 @@
+                 states[i].model.write_register(address, data);
+         endfunction
+ 
+-        // paths that can win for a segment whose selection lies in [low, high)
+-        function void possible_paths(rqpg_model m, segment_t segment, longint low, longint high, ref int paths[$]);
++        // paths that can win for a segment whose first beat showed on pkt_* in shown
++        function void possible_paths(rqpg_model m, segment_t segment, longint shown, ref int paths[$]);
+             bit [6:0] slot;
+             bit [7:0] enables;
+             int most [NUM_PATHS];
+@@ -912,13 +1431,15 @@
              int room;
              bit wins;
              slot = segment.wqe.slot;
@@ -765,7 +776,16 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              paths.delete();
              for (int p = 0; p < NUM_PATHS; p++) begin
                  if (!enables[p])
-@@ -944,8 +1463,9 @@
+                     continue;
+                 word = m.path_word[p][slot];
+-                feedback.candidates(slot, p, word[63:32], low, high, values);
++                // a word must count when its write is due before the earliest cycle 0, and may count only when it
++                // arrived FEEDBACK_LEAD cycles before the first beat
++                feedback.candidates(slot, p, word[63:32], segment.earliest - 1, shown - FEEDBACK_LEAD + 1, values);
+                 most[p] = -100000;
+                 least[p] = 100000;
+                 foreach (values[v]) begin
+@@ -944,8 +1465,9 @@
              end
          endfunction
  
@@ -777,7 +797,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              segment_t segment;
              branch children[$];
              branch next[$];
-@@ -957,11 +1477,16 @@
+@@ -957,11 +1479,16 @@
              int udp;
              bit [15:0] port;
              bit must;
@@ -794,7 +814,7 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              commit_feedback(cycle);
              segment = segments.pop_front();
              current = segment;
-@@ -970,6 +1495,15 @@
+@@ -970,6 +1497,15 @@
  
              foreach (states[i]) begin
                  m = states[i].model;
@@ -810,7 +830,15 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                  if (m.applied == next_access) begin
                      children.push_back(states[i]);
                      continue;
-@@ -1022,12 +1556,19 @@
+@@ -1015,30 +1551,38 @@
+                 m = children[i].model;
+                 udp = m.slot_ipv6(segment.wqe.slot) ? 54 : 34;
+                 port = {data[8 * udp +: 8], data[8 * (udp + 1) +: 8]};
+-                possible_paths(m, segment, segment.wqe_cycle, cycle, paths);
++                possible_paths(m, segment, shown, paths);
+                 if (paths.size() > 1)
+                     open_choices++;
+                 if (paths.size() > 1)
                      foreach (paths[k])
                          if (m.source_port(segment.wqe.slot, paths[k]) == port)
                              matching.push_back(paths[k]);
@@ -832,7 +860,12 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
                      child.model.issue(segment, matching[k]);
                      next.push_back(child);
                  end
-@@ -1039,6 +1580,7 @@
+                 matching.delete();
+             end
+             if (next.size() == 0) begin
+-                error = describe_choice(segment, cycle, data);
++                error = describe_choice(segment, shown, data);
+                 return 0;
              end
              states = next;
              remove_duplicates();
@@ -840,3 +873,19 @@ diff -ruN a/model/rqpg_model_pkg.sv b/model/rqpg_model_pkg.sv
              if (children.size() > most_states)
                  most_states = children.size();
              if (states.size() > max_states) begin
+@@ -1048,13 +1592,13 @@
+             return 1;
+         endfunction
+ 
+-        function string describe_choice(segment_t segment, longint cycle, bit [511:0] data);
++        function string describe_choice(segment_t segment, longint shown, bit [511:0] data);
+             rqpg_model m;
+             int paths[$];
+             string text;
+             int udp;
+             m = model();
+-            possible_paths(m, segment, segment.wqe_cycle, cycle, paths);
++            possible_paths(m, segment, shown, paths);
+             udp = m.slot_ipv6(segment.wqe.slot) ? 54 : 34;
+             text = $sformatf("packet of slot %0d (WQE %0d bytes, packet %0d of %0d) has source port 0x%02h%02h; admissible paths",
+                              segment.wqe.slot, segment.wqe.length, segment.index, segment.count,
