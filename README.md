@@ -39,7 +39,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final with -j 4 (9 min 26 s, the twelve runs 36.6 s in all beside an 8-thread OpenROAD run that slowed every run, and 28.0 s against the previous bench's 33.0 s when the two ran in turn on the same machine): lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | 58f14b8 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final's sign-off run with -j 1 (22 min 0 s, the twelve runs 29.1 s in all), because at -j 4 the compilers ran out of memory beside an ECO route that held 46 GB: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | 58f14b8 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout, and the final revision not yet judged | runs/eco_fourth.rst, runs/signoff.csv | 4fb02b3 |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
@@ -57,7 +57,7 @@ Open:
 * The final revision's ECO rounds, sign-off and views, and release 1.0. Its detailed route took 4 hours 3 minutes, and each routed ECO round takes 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. Its setup misses (-22.0 ps, 24 endpoints at the path-select banks' write pins and the recycling-mark gates) run through hold buffers that the tree and global-route stages placed while the macro inputs lacked their setup uncertainty.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. The first slot of each hot pair is held. Its flags leave packets outstanding, and its drains wait until every enabled path of it is marked in every admissible state of the model and the block has stopped. In the bench's draw (seed 21) each of the eight held slots had all six paths marked at once and was drained while the block waited, and the run fails if no slot gets there.
 * The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles. A word of a recycling path counts before a packet only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, and the retest it arms only from 16 cycles, as the pipeline table gives. Each word is written within 24 cycles, so it must count before a segment whose cycle 0 can come no earlier than 25 cycles after the word's arrival, or 29 cycles for its retest. That earliest cycle 0 is three cycles after the WQE's transfer and two after the segment before. A later word merges into a queued entry only when it arrives at least two cycles before that entry's latest write. Three directed recycling runs and the random run show a word at exactly 12 cycles. No run shows a retest at 16 cycles, and the bounds on what must count were not probed. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
-* The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, because the block writes a word far inside the contract's 24 cycles, so no run can reach it. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted.
+* The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, and so does one 18 cycles stricter (19 fails in feedback_peak at cycle 83922), because the block writes a word far inside the contract's 24 cycles, so no run can reach that bound. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
 ## Tools
