@@ -57,7 +57,7 @@ Open:
 * The final revision's ECO rounds, sign-off and views, and release 1.0. Its detailed route took 4 hours 3 minutes, and each routed ECO round takes 2.5 to 3.3 hours, because the router's first pass builds, checks and holds every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. Its setup misses (-22.0 ps, 24 endpoints at the path-select banks' write pins and the recycling-mark gates) run through hold buffers that the tree and global-route stages placed while the macro inputs lacked their setup uncertainty.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. The first slot of each hot pair is held. Its flags leave packets outstanding, and its drains wait until every enabled path of it is marked in every admissible state of the model and the block has stopped. In the bench's draw (seed 21) each of the eight held slots had all six paths marked at once and was drained while the block waited, and the run fails if no slot gets there.
 * The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles. A word of a recycling path counts before a packet only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, and the retest it arms only from 16 cycles, as the pipeline table gives. Each word is written within 24 cycles, so it must count before a segment whose cycle 0 can come no earlier than 25 cycles after the word's arrival, or 29 cycles for its retest. That earliest cycle 0 is three cycles after the WQE's transfer and two after the segment before. A later word merges into a queued entry only when it arrives at least two cycles before that entry's latest write. Three directed recycling runs and the random run show a word at exactly 12 cycles. No run shows a retest at 16 cycles, and the bounds on what must count were not probed. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
-* The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, and so does one 18 cycles stricter (19 fails in feedback_peak at cycle 83922), because the block writes a word far inside the contract's 24 cycles, so no run can reach that bound. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted.
+* The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, and so does one 18 cycles stricter (19 fails in feedback_peak at cycle 83922), because the block writes a word far inside the contract's 24 cycles, so no run can reach that bound. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted. Register reads of acked and cwnd keep the base rule in both models: a word must be seen when it arrived at least 24 cycles before the read's request, and may be seen up to the answer. Those bounds were not compared with the pipeline table.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
 ## Tools
