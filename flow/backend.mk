@@ -10,6 +10,8 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 # 8 threads built the routed layout; the stage stamps hold the count, so another one builds the stages again
 THREADS ?= 8
+# A stage may take its own count (THREADS_eco_hold, for example), which its stamp holds in place of THREADS.
+stage_threads = $(or $(THREADS_$(1)),$(THREADS))
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
@@ -69,7 +71,7 @@ eco-fix: $(STAGE_DIR)/eco_fix.gds
 $(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
-	   echo "threads $(THREADS) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
+	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/placed.inputs
@@ -85,7 +87,7 @@ $(STAGE_DIR)/eco_fix.stamp: $(STAGE_DIR)/eco_vt.stamp
 define backend_session
 	@echo "stage $(2) from $(1)"
 	@start=$$(date +%s); \
-	 if $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(STAGE_DIR)/logs/$(2).log 2>&1; then \
+	 if $(3) $(OPENROAD) -no_init -exit -threads $(call stage_threads,$(2)) $(1) > $(STAGE_DIR)/logs/$(2).log 2>&1; then \
 	     echo "stage $(2) done in $$(( $$(date +%s) - start )) s, log $(STAGE_DIR)/logs/$(2).log"; \
 	 else \
 	     tail -30 $(STAGE_DIR)/logs/$(2).log; echo "stage $(2) failed, log $(STAGE_DIR)/logs/$(2).log"; exit 1; \
