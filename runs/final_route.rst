@@ -54,7 +54,46 @@ First ECO round
 
 ``make final-views`` then started the final revision's ECO rounds with the base revision's scripts. The first round put 38 clock repeaters and one driver copy on 24 clock nets, repaired 33 data-slew violations with 44 buffers on 30 nets and 4 resized cells, and repaired hold at 267 endpoints with 236 buffers, for setup -21.8 ps and hold +6.0 ps before routing. It routes 3,152 nets again, among them 610 scan enable nets and 1,922 nets with a pin grazed by a gcell line (the eco_route workaround), and the two cells of flow/eco_reroute.txt, which the final netlist contains under the same names.
 
+Its first start ended in the router's first pass when every run on the machine was stopped, and ``make final-views`` at commit 250aa77 ran the round again from its start, with the same repairs. The router's passes:
+
+==========  ==========  ========
+pass        violations  minutes
+==========  ==========  ========
+0           23,223      59.2
+1           4,465       66.5
+2           3,678       38.0
+3           109         33.8
+4           10          9.5
+5           3           2.2
+6           3           1.2
+7           0           16.4
+==========  ==========  ========
+
+Pass 7 is the router's stubborn-tiles pass, which took the last three violations away. The router took 3 hours 47 minutes (28.3 CPU hours, 7.5 threads busy on average) with a peak of 45.8 GB, against 2 hours 41 minutes and 43.4 GB for the base revision's first round, and the stage 3 hours 55 minutes (14,094 s). No antenna violation was found, and the GDS (786,106 instances of 128 masters) passed the stream check. The round's own extraction gives:
+
+::
+
+    tns max -161.7
+    worst slack max -17.6
+    worst slack min -6.2
+    clock pins over 64 ps at the slow corner: 8, worst 73.6 ps
+
+and ten scan enable pins of the packet assembler's previous_beat registers over 320 ps, worst 344.1 ps, the class that the base revision's first round left at 34 pins.
+
+Second ECO round
+----------------
+
+The second round, with the base revision's scripts and 8 threads, repaired four slew and one capacitance violation with four buffers, all 24 setup endpoints by setting seven cells to SLVT and swapping the pins of two, and hold at 61 endpoints with 54 buffers:
+
+::
+
+    tns max 0.0
+    worst slack max 6.1
+    worst slack min 6.1
+
+It routes 1,925 nets again, 1,779 of them for pins grazed by a gcell line. At the first round's pace its router would have needed about 3.8 hours, which would not have ended within the machine's run window, so the round was stopped in its first minutes and run again at 14 threads (THREADS_eco_hold in eco/final.mk). The first round's threads and layout are kept.
+
 Not run
 -------
 
-The first round's routing had not ended when this record was written. The later ECO rounds, sign-off, the project's checks and the views of the final revision have not been run. No sign-off run was made on this layout before the ECO rounds, since its extraction already shows the misses that the rounds are written for.
+The second round's routing had not ended when this record was written. The later ECO rounds, sign-off, the project's checks and the views of the final revision have not been run, and no sign-off run was made on the first round's layout, whose own extraction already shows the misses that the second round is written for.
