@@ -81,6 +81,18 @@ proc restitch_tail {index} {
         if {![restitch_is_buffer $inst]} {
             error "scan_out\[$index\] is driven through [[$inst getMaster] getName]"
         }
+
+        # A buffer that also drives functional loads stays on its flop, and the scan path is cut below it. Moving
+        # it with the chain's end once put the loads of u_feedback.capture_cwnd[10] on another flop's output.
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 1} {
+            return $tail
+        }
         set tail [$inst findITerm A]
         set net [$tail getNet]
     }
