@@ -19,7 +19,9 @@ SIGNOFF_CONFIG ?= signoff/rqpg.toml
 ECO_SIGNOFF_DIR ?= $(STAGE_DIR)/signoff_final
 ASAP7_USE_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
-export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT
+# 1 gives the macro clock pins their setup uncertainty from the tree on (flow/macro_setup.tcl)
+MACRO_SETUP_UNCERTAINTY ?= 0
+export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY
 
 backend_platform := $(FLOW_HOME)/platforms/asap7
 backend_flavors := $(patsubst %VT,%,$(ASAP7_USE_VT))
@@ -33,9 +35,9 @@ gds_lefs := $(backend_platform)/lef/asap7_tech_1x_201209.lef \
 gds_cells := $(foreach flavor,$(backend_flavors),$(backend_platform)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 # stage inputs
-backend_inputs_cts := flow/load.tcl flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl scripts/report_clock.tcl $(FLOW_SDC) \
+backend_inputs_cts := flow/load.tcl flow/macro_setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl scripts/report_clock.tcl $(FLOW_SDC) \
     $(SHIFT_SDC) constraints/rqpg_common.sdc
-backend_inputs_route_global := flow/load.tcl flow/route_global.tcl
+backend_inputs_route_global := flow/load.tcl flow/macro_setup.tcl flow/route_global.tcl
 backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
@@ -71,7 +73,7 @@ eco-fix: $(STAGE_DIR)/eco_fix.gds
 $(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
-	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY)"; } > $@.new
+	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY) macro setup $(MACRO_SETUP_UNCERTAINTY)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/placed.inputs

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/macro_setup.tcl
 
 read_stage placed
 set block [ord::get_db_block]
@@ -60,6 +61,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_macro_hold_margin
+set_macro_setup_uncertainty
 detailed_placement
 source scripts/report_clock.tcl
 

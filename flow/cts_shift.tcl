@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/macro_setup.tcl
 
 read_libraries
 read_db $stage_dir/cts_func.odb
@@ -18,6 +19,7 @@ unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] \
     -filter "lib_pin_name == SE"]
 set_macro_hold_margin
+set_macro_setup_uncertainty
 
 report_tns -digits 1 > $report_dir/cts_shift_slack.rpt
 report_tns -min -digits 1 >> $report_dir/cts_shift_slack.rpt

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/macro_setup.tcl
 
 read_libraries
 read_db $stage_dir/cts.odb
@@ -14,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_macro_hold_margin
+set_macro_setup_uncertainty
 
 # global route
 # M1 carries only the cell pins and their access. M8 and M9 are left to the supply mesh.
