@@ -1,6 +1,8 @@
 Final revision: detailed route
 ==============================
 
+The layouts of this record carry a fault of the clock-tree stage's scan re-stitch, which moved four functional loads to another flop (:doc:`final_equivalence`). They are kept as the record of the router's time and memory, and the final revision is built again from the tree stage.
+
 ``make final-route`` at commit 2ea2070 routed the final revision in detail with the base revision's routing stage, 8 threads, from the clock tree and global route of :doc:`final_placement`, which were kept. It ran alone on the machine, beside simulation runs of up to 4 threads. An earlier start of the routing stage ended in the router's second pass when every run on the machine was stopped, and the stage was run again.
 
 Router
