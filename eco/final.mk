@@ -29,7 +29,7 @@ final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
     SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
     SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks \
-    THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1
+    THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 DESIGN_JSON=eco/design_final.json
 
 .PHONY: final-synth final-place
 

@@ -20,13 +20,15 @@ SCAN_SHIFT_INPUT ?= $(CHECK_FINAL_DB)
 
 # parasitics for the clock slew, with {corner} for the corner's name; empty extracts them from the database
 CLOCK_SLEW_SPEF ?=
+# the design file whose list the four-state simulation compiles
+DESIGN_JSON ?= design.json
 
 .PHONY: checks check-fourstate check-vt-share check-utilization check-scan-shift check-clock-slew
 
 checks: check-fourstate check-vt-share check-utilization check-scan-shift check-clock-slew
 
 check-fourstate:
-	FOURSTATE_DIR=$(CHECK_DIR)/fourstate scripts/check_fourstate.sh $(RTL_DIR)
+	FOURSTATE_DIR=$(CHECK_DIR)/fourstate FOURSTATE_DESIGN=$(DESIGN_JSON) scripts/check_fourstate.sh $(RTL_DIR)
 
 check-vt-share:
 	@mkdir -p $(CHECK_DIR)

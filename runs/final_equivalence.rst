@@ -52,7 +52,20 @@ slew                            4 pins at SS, 8 at TT, 10 at FF over 320 ps, wor
 rtl                             3 of 6 items, 31 outputs and 3,292 registers differ from the RTL
 ==============================  ==============================================================
 
-The rtl check also lists 436 registers of the RTL and 168 of the netlist without a partner. Whether that follows from the fault alone was not settled when this record was written.
+The rtl check also lists 436 registers of the RTL and 168 of the netlist without a partner. ``signoff run --only rtl -D layout=placed`` passes, so the rtl failure follows from the fault of the tree stage.
+
+The project's checks on eco.odb gave:
+
+==============================  ==============================================================
+check                           result
+==============================  ==============================================================
+four-state simulation           failed to compile: the script took its file list from the base revision's design file, which lacks rqpg_recycle. It now takes the design file that make passes (DESIGN_JSON, eco/design_final.json for the final revision), and then passes on the final RTL with 1,682 samples, as on the base RTL
+SLVT share                      4.20%, pass
+utilization                     46.41% at placement, pass
+scan shift simulation           16 chains, 3,166 bits, pass
+clock-tree slew                 34 readings over 64 ps at SS, worst 77.9 ps at the read gate of path bank 3, and 16 at TT and FF, fail (the class that the base revision's fourth round repaired)
+floorplan                       pass
+==============================  ==============================================================
 
 Not run
 -------

@@ -16,15 +16,16 @@ for tool in iverilog vvp python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# design files in the order of design.json, taken from the chosen directory
+# design files in the order of the design file, taken from the chosen directory
+design_json=${FOURSTATE_DESIGN:-design.json}
 design_files=$(python3 -c '
 import json, sys
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(sys.argv[2]))["files"]:
     print(sys.argv[1] + name[len("rtl"):] if name.startswith("rtl/") else name)
-' "$rtl_dir") || fail "design.json unreadable"
+' "$rtl_dir" "$design_json") || fail "$design_json unreadable"
 mapfile -t sources <<< "$design_files"
 sources+=(tb/macros/*.sv tests/cases/clock_gates.sv tests/cases/fourstate_tb.sv)
-[ "${#sources[@]}" -gt 4 ] || fail "no design files in design.json"
+[ "${#sources[@]}" -gt 4 ] || fail "no design files in $design_json"
 for source in "${sources[@]}"; do
     [ -f "$source" ] || fail "$source missing"
 done
