@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not been through its ECO rounds or sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Its routed layout and first ECO round (runs/final_route.rst) carry a fault of the clock-tree stage: the scan re-stitch moved a slew buffer with the end of a scan chain, and with it four functional loads of u_feedback.capture_cwnd[10], so the first full sign-off run of the final revision (`signoff run signoff/rqpg_final.toml -D layout=eco`, runs/final_equivalence.rst) fails equiv, rtl and gate-level simulation, while routing, DRC and LVS pass. flow/scan_restitch.tcl is fixed, and the final revision is built again from the tree stage, whose stages now give the macro clock pins their setup uncertainty. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Its routed layout and first ECO round (runs/final_route.rst) carry a fault of the clock-tree stage: the scan re-stitch moved a slew buffer with the end of a scan chain, and with it four functional loads of u_feedback.capture_cwnd[10], so the first full sign-off run of the final revision (`signoff run signoff/rqpg_final.toml -D layout=eco`, runs/final_equivalence.rst) fails equiv, rtl and gate-level simulation, while routing, DRC and LVS pass. flow/scan_restitch.tcl is fixed, and the final revision is built again from the tree stage, whose stages now give the macro clock pins their setup uncertainty. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
