@@ -70,7 +70,7 @@ floorplan                       pass
 Rebuilt tree
 ------------
 
-``make final-route-global`` at commit 7c3d59c ran the tree stage again with the fixed re-stitch and the macro setup uncertainty (``macro clock pins: setup uncertainty 33 ps on 20 pins``). The re-stitch removed 789 buffers that served only the old order, and hold repair found 3,880 endpoints as before but used 354 hold buffers in place of 1,901. In func mode with placement parasitics the stage ends at setup +0.2 ps and hold +4.4 ps, and in shift mode at hold +3.4 ps. ``signoff run --only equiv -D layout=cts`` on the new cts.odb passes (6 of 6 items).
+``make final-route-global`` with the stage scripts of commit c1d7d79 ran the tree stage again with the fixed re-stitch and the macro setup uncertainty (``macro clock pins: setup uncertainty 33 ps on 20 pins``). The re-stitch removed 789 buffers that served only the old order, and hold repair found 3,880 endpoints as before but used 354 hold buffers in place of 1,901. In func mode with placement parasitics the stage ends at setup +0.2 ps and hold +4.4 ps, and in shift mode at hold +3.4 ps. ``signoff run --only equiv -D layout=cts`` on the new cts.odb passes (6 of 6 items).
 
 Not run
 -------
