@@ -70,9 +70,9 @@ floorplan                       pass
 Rebuilt tree
 ------------
 
-``make final-route-global`` with the stage scripts of commit c1d7d79 ran the tree stage again with the fixed re-stitch and the macro setup uncertainty (``macro clock pins: setup uncertainty 33 ps on 20 pins``). The re-stitch removed 789 buffers that served only the old order, and hold repair found 3,880 endpoints as before but used 354 hold buffers in place of 1,901. In func mode with placement parasitics the stage ends at setup +0.2 ps and hold +4.4 ps, and in shift mode at hold +3.4 ps. ``signoff run --only equiv -D layout=cts`` on the new cts.odb passes (6 of 6 items).
+``make final-route-global`` with the stage scripts of commit c1d7d79 ran the tree stage again with the fixed re-stitch and the macro setup uncertainty (``macro clock pins: setup uncertainty 33 ps on 20 pins``). The re-stitch removed 789 buffers that served only the old order, and hold repair found 3,880 endpoints as before but used 354 hold buffers in place of 1,901. In func mode with placement parasitics the stage ends at setup +0.2 ps and hold +4.4 ps, and in shift mode at hold +3.4 ps. ``signoff run --only equiv -D layout=cts`` on the new cts.odb passes (6 of 6 items). The global-route stage then routed with no overflow and repaired 886 setup endpoints (27 buffers, 221 cells resized, 158 of them to SLVT) and 410 hold endpoints (3 hold buffers), for setup -8.5 ps (total -15.4 ps) and hold +4.0 ps on its own parasitics, against -11.2 ps and +5.0 ps for the earlier tree (:doc:`final_placement`). Equiv passes on route_global.odb too. The worst setup paths at this stage were not read before this record was written.
 
 Not run
 -------
 
-The rebuilt global route, detailed route and ECO rounds had not been judged when this record was written. No pending row was written for this layout, because it is to be replaced.
+The detailed route and ECO rounds of the rebuilt tree had not been run when this record was written. No pending row was written for this layout, because it is to be replaced.

@@ -44,6 +44,8 @@ ECO round 4                4fb02b3   sign-off        +17.8   0       +6.1   \-  
 final revision, detailed   2ea2070   detailed route  -22.0   -246.6  -20.4  \-        3      13,282     \-                 :doc:`final_route`
 final revision, ECO 1      250aa77   detailed route  -17.6   -161.7  -6.2   \-        0      \-         \-                 :doc:`final_route`
 final revision, ECO 1      7aa88ea   sign-off        -17.6   -161.7  -6.2   \-        0      13,323     \-                 :doc:`final_equivalence`
+final revision, new tree   c1d7d79   clock tree      +0.2    0       +4.4   \-        \-     \-         \-                 :doc:`final_equivalence`
+final revision, new tree   c1d7d79   global route    -8.5    -15.4   +4.0   0         \-     \-         \-                 :doc:`final_equivalence`
 =========================  ========  ==============  ======  ======  =====  ========  =====  =========  =================  =====================
 
 Placed slack uses ideal clocks with placement parasitics, 5% derates and 33 ps setup uncertainty. The clock-tree row uses placement parasitics and the route row global-route parasitics. The DRC figures of the detailed-route rows are the router's own counts: after the first pass in the first run, after the fifth pass in the second, and at the end of the seventh and last pass in the third. The third run's row gives the routed slack of sign-off (SS setup, FF hold, extracted parasitics), and its area and utilization are sign-off's figures for the routed layout, clock tree and hold buffers included, so they are not on the basis of design review R11. The first three ECO rows give the router's count after its second pass, the last before each round stopped on DRT-1231. The fifth round and the second ECO stage give sign-off's figures for the layouts of the two ECO stages, and their DRC count is that of sign-off's routing, drc and lvs checks, all clean. The detailed-route row of 837261d gives the routing stage's own extraction and the router's count after its seventh pass, and sign-off has not judged that layout.
