@@ -55,3 +55,8 @@ final-views: final-place
 
 final-signoff: final-place
 	+$(final_make) signoff-revision
+
+# the equivalence gate alone on a saved database of the final revision (GATE_LAYOUT)
+.PHONY: final-equiv-gate
+final-equiv-gate:
+	+$(final_make) equiv-gate GATE_LAYOUT=$(GATE_LAYOUT)

@@ -109,16 +109,43 @@ define backend_stream
 	    || { rm -f $(2); exit 1; }
 endef
 
+# Equivalence gate: sign-off's equiv check on a stage's database, before the next stage builds on it. A tree-stage
+# fault that broke the netlist once cost a detailed route and an ECO round; this check takes about 2 minutes.
+# The configuration names the folder it reads layouts from, which must be this stage folder. On a failure the
+# database is moved to NAME_failed.odb, so that the next make builds the stage again rather than keeping it.
+# $(1): layout name, $(2): command run on a failure
+define equiv_gate
+	@layouts=$$(sed -n 's|^odb = "\(.*\)/\$$layout\.odb"$$|\1|p' $(SIGNOFF_CONFIG)); \
+	 if test "$$layouts" != "$(STAGE_DIR)"; then \
+	     echo "equiv gate: $(SIGNOFF_CONFIG) reads layouts from '$$layouts', not $(STAGE_DIR)"; $(2); exit 1; \
+	 fi; \
+	 echo "equiv gate on $(1).odb"; \
+	 if ! $(SIGNOFF) run $(SIGNOFF_CONFIG) --only equiv -D layout=$(1) --out $(STAGE_DIR)/equiv_$(1) -j $(THREADS) \
+	     > $(STAGE_DIR)/logs/equiv_$(1).log 2>&1; then \
+	     tail -8 $(STAGE_DIR)/logs/equiv_$(1).log; echo "equiv gate failed on $(1).odb"; $(2); exit 1; \
+	 fi
+endef
+equiv_gate_failed = mv -f $(STAGE_DIR)/$(1).odb $(STAGE_DIR)/$(1)_failed.odb
+
+# the gate alone on a saved database (GATE_LAYOUT), which it leaves in place
+.PHONY: equiv-gate
+equiv-gate:
+	@test -n "$(GATE_LAYOUT)" || { echo "equiv-gate: set GATE_LAYOUT"; exit 1; }
+	@mkdir -p $(STAGE_DIR)/logs
+	$(call equiv_gate,$(GATE_LAYOUT),:)
+
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.stamp $(STAGE_DIR)/placed.odb
 	@rm -f $@ $(STAGE_DIR)/cts_func.odb
 	$(call backend_session,flow/cts.tcl,cts)
 	$(call backend_session,flow/cts_shift.tcl,cts_shift)
 	@test -f $@
+	$(call equiv_gate,cts,$(call equiv_gate_failed,cts))
 
 $(STAGE_DIR)/route_global.odb: $(STAGE_DIR)/route_global.stamp $(STAGE_DIR)/cts.odb
 	@rm -f $@
 	$(call backend_session,flow/route_global.tcl,route_global)
 	@test -f $@
+	$(call equiv_gate,route_global,$(call equiv_gate_failed,route_global))
 
 $(STAGE_DIR)/final.odb: $(STAGE_DIR)/route.stamp $(STAGE_DIR)/route_global.odb
 	@rm -f $@ $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v $(STAGE_DIR)/route_detailed.odb

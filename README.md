@@ -80,7 +80,8 @@ Other targets:
 |---|---|
 | make synth | synthesis through OpenROAD-flow-scripts into build/rqpg, run again only when the content of the RTL, constraints or settings changes (build/rqpg/synth.inputs) |
 | make place | floorplan, pins, power grid, scan replacement, placement and chain stitching, each stage saved as a database |
-| make cts, make route_global, make route, make gds | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check |
+| make cts, make route_global, make route, make gds | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check. The tree and global-route stages end with an equivalence gate, sign-off's equiv check on the stage's database (`signoff run --only equiv`, about 2 minutes, log in logs/equiv_NAME.log); on a failure the database is moved to NAME_failed.odb and make stops before the next stage |
+| make equiv-gate GATE_LAYOUT=NAME, make final-equiv-gate GATE_LAYOUT=NAME | that gate alone on a saved database of the base or final revision; it fails on the first ECO round's layout of the final revision that carried the re-stitch fault (eco.odb) and passes on the rebuilt global route |
 | make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing |
 | make eco-vt | the third ECO round on the second one's database and extraction: the driver of every clock net with a pin over 62 ps at SS is set to its SLVT twin, which has the same footprint and pins, so no wire changes; eco_vt.odb and eco_vt.gds |
 | make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, then setup and hold repair; eco_fix.odb and eco_fix.gds |
