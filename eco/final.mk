@@ -24,12 +24,13 @@ bench-final: final-src
 # outline, macro places, pin positions and power grid, into a build folder of its own.
 FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
 # The final revision's router takes 3.8 hours over a round at 8 threads, past the time that the machine grants a
-# run, so the second and fourth ECO rounds route at 14. Its memory is held by the tiles of a batch, not by threads.
+# run, so the ECO rounds route at 14. Its memory is held by the tiles of a batch, not by threads. Its first round
+# leaves the wires of the scan enable nets (flow/eco.tcl, scan enable nets).
 final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
     SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
     SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks \
-    THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 DESIGN_JSON=eco/design_final.json
+    THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 ECO_SCAN_ENABLE_REROUTE=0 DESIGN_JSON=eco/design_final.json
 
 .PHONY: final-synth final-place
 

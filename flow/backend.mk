@@ -19,9 +19,15 @@ SIGNOFF_CONFIG ?= signoff/rqpg.toml
 ECO_SIGNOFF_DIR ?= $(STAGE_DIR)/signoff_final
 ASAP7_USE_VT ?= $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
 
+empty :=
+space := $(empty) $(empty)
 # 1 gives the macro clock pins their setup uncertainty from the tree on (flow/macro_setup.tcl)
 MACRO_SETUP_UNCERTAINTY ?= 0
-export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY
+# 1: the first ECO round routes every scan enable net again, as the base revision's recorded layout was built
+ECO_SCAN_ENABLE_REROUTE ?= 1
+export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY ECO_SCAN_ENABLE_REROUTE
+# settings that only some stages read, held by those stages' stamps alone
+backend_stamp_extra_eco := $(space)scan enable reroute $(ECO_SCAN_ENABLE_REROUTE)
 
 backend_platform := $(FLOW_HOME)/platforms/asap7
 backend_flavors := $(patsubst %VT,%,$(ASAP7_USE_VT))
@@ -73,7 +79,7 @@ eco-fix: $(STAGE_DIR)/eco_fix.gds
 $(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
-	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY) macro setup $(MACRO_SETUP_UNCERTAINTY)"; } > $@.new
+	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY) macro setup $(MACRO_SETUP_UNCERTAINTY)$(backend_stamp_extra_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/placed.inputs

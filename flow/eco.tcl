@@ -5,6 +5,12 @@ source flow/load.tcl
 # own extraction, and repairs setup and hold once more, since the first round's clock changes move the latency
 # of some branches by an amount that its timing cannot see until they are routed.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# 1: the first round routes every scan enable net again, as the base revision's recorded layout was built; 0 leaves
+# their wires, as the second round does (ECO_SCAN_ENABLE_REROUTE, which the stage stamp holds)
+set scan_enable_reroute [expr {[info exists ::env(ECO_SCAN_ENABLE_REROUTE)] ? $::env(ECO_SCAN_ENABLE_REROUTE) : 1}]
+if {$scan_enable_reroute ni {0 1}} {
+    error "eco: ECO_SCAN_ENABLE_REROUTE is '$scan_enable_reroute', not 0 or 1"
+}
 set input [dict get {1 final 2 eco} $round]
 set output [dict get {1 eco 2 eco_hold} $round]
 
@@ -433,12 +439,15 @@ puts "eco: $drc_nets nets of the last routing violations routed again"
 # scan enable nets
 # On the layout of an earlier tree, ECO routing stopped with DRT-1231 at scan enable pins of SDFHx1 on nets that the
 # round had not touched, and routing every scan enable net again stopped it there. The cause is handled below (pins
-# grazed by a tile edge). The first round still routes these nets again, as its recorded layout was built. The
-# second keeps their wires, because the first round's new wires on these long nets came out slower (up to 367 ps at
-# SE pins against 320 ps) than the extraction that its slew repair had read.
+# grazed by a tile edge). The first round still routes these nets again, as the base revision's recorded layout was
+# built, unless ECO_SCAN_ENABLE_REROUTE is 0. The second keeps their wires, because the first round's new wires on
+# these long nets came out slower (up to 367 ps at SE pins against 320 ps) than the extraction that its slew repair
+# had read. In the final revision's first round these 610 nets, with 1,922 nets of grazed pins, made up 2,532 of the
+# 3,152 nets routed again, and its router's first pass left 23,223 violations against 9,400 and 8,721 in the base
+# revision's second and fourth rounds, which leave them.
 set scan_enable_nets 0
 foreach inst [$block getInsts] {
-    if {$round != 1 || ![string match SDF* [[$inst getMaster] getName]]} {
+    if {$round != 1 || !$scan_enable_reroute || ![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
     set iterm [$inst findITerm SE]
@@ -541,6 +550,10 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
+# the nets routed again, for reading the router's reports against them
+set touched_file [open $report_dir/${output}_touched_nets.txt w]
+puts $touched_file [join [lsort [dict keys $touched]] "\n"]
+close $touched_file
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
@@ -548,7 +561,7 @@ global_route -end_incremental -congestion_report_file $report_dir/${output}_cong
 # every net of its cell loses its wires and the router starts again, at most three times. Each such cell belongs
 # in flow/eco_reroute.txt for the next run.
 set restarts 0
-while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
     set log_file [open $stage_dir/logs/$output.log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $log_file]]
     close $log_file

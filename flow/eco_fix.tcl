@@ -431,6 +431,10 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco_fix: [dict size $touched] nets to route again"
+# the nets routed again, for reading the router's reports against them
+set touched_file [open $report_dir/${output}_touched_nets.txt w]
+puts $touched_file [join [lsort [dict keys $touched]] "\n"]
+close $touched_file
 
 # routing
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
@@ -454,7 +458,7 @@ foreach line [split [exec cat $report_dir/${output}_global_route_slew.rpt] "\n"]
 puts "eco_fix: $flagged data pins over [format %.0f [expr {$slew_limit / 1.3}]] ps on global-route parasitics"
 # After a DRT-1231 stop every net of the named cell loses its wires and the router starts again, at most three times.
 set restarts 0
-while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
     set log_file [open $stage_dir/logs/$output.log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $log_file]]
     close $log_file
