@@ -82,7 +82,7 @@ Other targets:
 | make place | floorplan, pins, power grid, scan replacement, placement and chain stitching, each stage saved as a database |
 | make cts, make route_global, make route, make gds | clock tree with the scan chains stitched along it and repair in both modes, global routing with repair, detailed routing with fill and extraction, GDS with its check. The tree and global-route stages end with an equivalence gate, sign-off's equiv check on the stage's database (`signoff run --only equiv`, about 2 minutes, log in logs/equiv_NAME.log); on a failure the database is moved to NAME_failed.odb and make stops before the next stage |
 | make equiv-gate GATE_LAYOUT=NAME, make final-equiv-gate GATE_LAYOUT=NAME | that gate alone on a saved database of the base or final revision; it fails on the first ECO round's layout of the final revision that carried the re-stitch fault (eco.odb) and passes on the rebuilt global route |
-| make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing |
+| make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing, and, like the fourth round, write the nets they route again (reports/NAME_touched_nets.txt) and the router's violations after each pass (reports/NAME_drc.rpt-N.rpt) |
 | make eco-vt | the third ECO round on the second one's database and extraction: the driver of every clock net with a pin over 62 ps at SS is set to its SLVT twin, which has the same footprint and pins, so no wire changes; eco_vt.odb and eco_vt.gds |
 | make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, then setup and hold repair; eco_fix.odb and eco_fix.gds |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
@@ -93,7 +93,7 @@ Other targets:
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
 | make model | the Murphi models of the messages and the selection pipeline, base and final revision |
-| make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1) and the second and fourth ECO rounds at 14 threads |
+| make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1), the routed ECO rounds at 14 threads, and a first ECO round that leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0; the base revision's default of 1 routes them again, as its recorded layout was built) |
 | make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
 | make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
 | make formal-bridge | the proof that mutant 100 of the register bridge cannot be seen where the core fields are read (SymbiYosys, abc pdr, about 11 minutes) |
