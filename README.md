@@ -39,7 +39,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final's sign-off run with -j 1 (22 min 0 s, the twelve runs 29.1 s in all), because at -j 4 the compilers ran out of memory beside an ECO route that held 46 GB: lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable) | 58f14b8 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final's sign-off run at -j 2 beside the detailed route (13 min 1 s; -j 4 ran the compilers out of memory beside an ECO route that held 46 GB): bench, coverage and mutants pass, lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable); the same figures as the run of 58f14b8 before the model's 12-cycle bound for every word | 6a5a492, 58f14b8 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout, the final revision's first ECO round SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_equivalence.rst | 4fb02b3, 7aa88ea |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
