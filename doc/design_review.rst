@@ -54,7 +54,7 @@ Every model run gave its expected result. A check marked planned has not been wr
      - Sent and acked counted in different units never balance, so a drain that waits for acked equal to sent never ends.
      - high for the final revision
      - A packet counts max(1, ceil(B / 64)) path units in both, and the congestion-control block counts lost packets as acknowledged (:doc:`interface`, Feedback).
-     - test=lengths,seed=10 and test=random,seed=12 against the model, model run messages_byte_units; in the final revision's bench, test=units_drain,seed=18 (a drain that completes only when acked reaches sent counted in path units, two packets of 1 and 2 units) and test=recycle_random,seed=21 against the final reference model (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL and every recycling run fails on the base RTL)
+     - test=lengths,seed=10 and test=random,seed=12 against the model, model run messages_byte_units; in the final revision's bench, test=units_drain,seed=18 (a drain that completes only when acked reaches sent counted in path units, two packets of 1 and 2 units) and test=recycle_random,seed=21 against the final reference model (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL; every recycling run failed on the base RTL at commit 58f14b8)
    * - R8
      - A core reset that cleared the register half of the bridge let it repeat the old access while the host still held reg_req, and the repeated acknowledge was taken for the next access.
      - medium
@@ -99,14 +99,14 @@ Every model run gave its expected result. A check marked planned has not been wr
      - A recycling mark left on a slot that software sets up again stops all traffic. The new QP has nothing outstanding, no feedback arrives to complete the drain, and its first segment waits for ever with every other slot behind it.
      - high for the final revision
      - Built in the final revision. A register write to either half of a path word clears that path's mark (:doc:`spec`, Final revision).
-     - model runs messages_final and messages_mark_kept; directed case reassign_recycling_slot (:doc:`models`) in the final revision's bench, test=reassign_recycling_slot,seed=16 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL and every recycling run fails on the base RTL)
+     - model runs messages_final and messages_mark_kept; directed case reassign_recycling_slot (:doc:`models`) in the final revision's bench, test=reassign_recycling_slot,seed=16 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL; every recycling run failed on the base RTL at commit 58f14b8)
    * - S4
      - A segment already in selection undoes a path sequence reset. It chose the path before the drain completed, writes back the old sequence + 1 and a larger sent after the reset, and can meet the reset write on bits 15:0.
      - high for the final revision
      - Built in the final revision. When a segment is in cycles 0 to 3 at the feedback write, the drain test waits until every such segment has written back, uses the sent amount that they wrote, and is made then without another feedback word. The recycle then takes a write cycle of its own.
-     - model runs messages_final and messages_early_drain; directed cases in the final revision's bench: test=recycle_under_selection,seed=14, test=retest_after_write_back,seed=15 and test=retest_cases,seed=22 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL and every recycling run fails on the base RTL)
+     - model runs messages_final and messages_early_drain; directed cases in the final revision's bench: test=recycle_under_selection,seed=14, test=retest_after_write_back,seed=15 and test=retest_cases,seed=22 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL; every recycling run failed on the base RTL at commit 58f14b8)
    * - S5
      - A recycled path can be given its old entropy offset again, since that offset is unique among the slot's paths, so the fabric hashes the path onto the same congested route.
      - medium for the final revision
      - Built in the final revision. The new offset is the lowest value that no path of the slot has, the path's own current offset included.
-     - model run messages_old_offset; directed case fresh_offset in the final revision's bench, test=fresh_offset,seed=13 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL and every recycling run fails on the base RTL)
+     - model run messages_old_offset; directed case fresh_offset in the final revision's bench, test=fresh_offset,seed=13 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL; every recycling run failed on the base RTL at commit 58f14b8)
