@@ -1,12 +1,67 @@
 Final revision: detailed route
 ==============================
 
+Rebuilt tree: detailed route
+----------------------------
+
+``make final-route`` at commit 004c99e routed the final revision in detail with the base revision's routing stage (flow/route.tcl, unchanged), 8 threads, from the clock tree and global route rebuilt with the fixed scan re-stitch and the macro clock pins' setup uncertainty (commit c1d7d79, :doc:`final_equivalence`), on which sign-off's equiv check passes. The stage started at 21:58 and ran alone on the machine beside a final bench run of 2 threads.
+
+==========  ==========================  ==========================  ==========================  ==========================
+pass        first tree (2ea2070)        first tree, minutes         rebuilt tree (004c99e)      rebuilt tree, minutes
+==========  ==========================  ==========================  ==========================  ==========================
+0           37,599                      47.1                        37,093                      48.3
+1           6,964                       72.2                        7,266                       80.5
+2           4,990                       56.2                        5,304                       56.4
+3           300                         34.1                        312                         39.9
+4           50                          10.9                        26                          8.5
+5           14                          8.9                         9                           8.4
+6           3                           7.2                         4                           4.6
+==========  ==========================  ==========================  ==========================  ==========================
+
+The router took 4 hours 7 minutes (30.3 CPU hours) with a peak of 42.5 GB, in pass 1, and the stage 4 hours 15 minutes (15,285 s). Passes 5 and 6 are the router's guide-tiles passes. Four violations are left, against the supply rails:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_u_csr.g_dest\[6\].g_gate\[1\].u_gate.gated_clk
+        bbox = (64.5790, 128.2590) - (64.6070, 128.2860) on Layer M2
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_u_csr.g_dest\[6\].g_gate\[1\].u_gate.gated_clk
+        bbox = (64.5840, 128.2590) - (64.6650, 128.2860) on Layer M2
+    violation type: Metal Spacing
+        srcs: net:_041241_ net:VSS
+        bbox = (59.2050, 103.6630) - (59.2200, 103.6970) on Layer M3
+    violation type: Short
+        srcs: net:net9916 net:VDD
+        bbox = (32.3070, 143.3530) - (32.3100, 143.3870) on Layer M3
+
+The short is an overlap of 3 by 34 nm between an M3 wire and a rail. The first ECO round routes the three nets again. The stage found no antenna violation and wrote final.odb, final.def, final.v and its own extraction. The GDS (787,033 instances of 127 masters) passed the project's stream check. runs/final_routed.png shows this layout.
+
+On the stage's own extraction, setup is +3.9 ps at SS with no violating endpoint and hold -28.9 ps at FF. ``signoff run signoff/rqpg_final.toml --only parasitics -D layout=final`` (build/final/rqpg/signoff_final) then extracted the layout for the first ECO round, which read on it:
+
+::
+
+    tns max 0.0
+    worst slack max 3.9
+    worst slack min -17.1
+    clock pins over 64 ps at the slow corner: 30, worst 110.4 ps
+
+and data pins over the 320 ps slew limit at SS up to 359.9 ps (_116946_/B). The first tree's route had setup -22.0 ps (total -246.6 ps) on the same extraction. The difference is the macro clock pins' setup uncertainty, which the tree and global-route stages now give, so that their hold buffers no longer sit on the macro inputs' setup paths.
+
+First ECO round of the rebuilt layout
+-------------------------------------
+
+``make final-views`` started at 02:12 from the routed layout, with the scripts of commit 02da4d9: the round leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0) and routes at 14 threads (THREADS_eco), and writes the nets it routes again and the router's report after each pass. Before routing it placed 33 clock repeaters and one driver copy on 20 clock nets over 56 ps, repaired 34 data-slew violations with 39 buffers on 30 nets and 6 resized cells, and repaired hold at 241 endpoints with 222 buffers, 301 new or resized cells in all, for setup +3.9 ps and hold +6.0 ps. It routes 2,503 nets again: 1,920 for grazed pins, the 3 of the route's last violations, the nets of the two cells of flow/eco_reroute.txt, and no scan enable net (610 in the first tree's round, of 3,152). The router had begun its first pass when this record was written.
+
+Layouts with the re-stitch fault
+--------------------------------
+
 The layouts of this record carry a fault of the clock-tree stage's scan re-stitch, which moved four functional loads to another flop (:doc:`final_equivalence`). They are kept as the record of the router's time and memory, and the final revision is built again from the tree stage.
 
 ``make final-route`` at commit 2ea2070 routed the final revision in detail with the base revision's routing stage, 8 threads, from the clock tree and global route of :doc:`final_placement`, which were kept. It ran alone on the machine, beside simulation runs of up to 4 threads. An earlier start of the routing stage ended in the router's second pass when every run on the machine was stopped, and the stage was run again.
 
 Router
-------
+~~~~~~
 
 ==========  ==========================  ==========================  ==========================  ==========================
 pass        base (837261d), violations  base (837261d), minutes     final, violations           final, minutes
@@ -36,7 +91,7 @@ Three metal-spacing violations against the supply rails remain on M3, the same c
 The first ECO round routes those three nets again. The stage found no antenna violation, placed 697,164 fillers and wrote final.odb, final.def, final.v and its own extraction. The GDS (787,092 instances of 128 masters) passed the project's stream check. The layout holds 83,566 standard cells of 13,282 um2 (taps and fill out), against 78,253 cells and 12,181 um2 on the base revision's fourth ECO round.
 
 Timing
-------
+~~~~~~
 
 The routing stage's own extraction gives setup -22.0 ps at SS (total -246.6 ps) and hold -30.9 ps at FF. ``signoff run signoff/rqpg_final.toml --only parasitics -D layout=final`` (build/final/rqpg/signoff_final, 5 minutes) then extracted the layout for the first ECO round. On that extraction the round read:
 
@@ -52,7 +107,7 @@ plus 103 data pins over the 320 ps slew limit at SS, worst 373.5 ps at place6838
 The setup misses are on the path-select banks' write pins (wmask_in of bank 0, wdata_in of bank 2, ren_in of bank 4) and on the enables of four recycling-mark row gates, 24 endpoints in all. The worst path, from the feedback queue's entry_path register to ren_in of bank 4, holds three hold buffers (HB4xp67) of 113, 77 and 137 ps, 327 ps of its 974 ps. They were put there by the hold repair of the tree and global-route stages, which timed the macro inputs without their 33 ps of setup uncertainty (flow/load.tcl, listed in the README), so the buffers appeared to fit. The second and fourth ECO rounds give that uncertainty back and repair setup, as on the base revision.
 
 First ECO round
----------------
+~~~~~~~~~~~~~~~
 
 ``make final-views`` then started the final revision's ECO rounds with the base revision's scripts. The first round put 38 clock repeaters and one driver copy on 24 clock nets, repaired 33 data-slew violations with 44 buffers on 30 nets and 4 resized cells, and repaired hold at 267 endpoints with 236 buffers, for setup -21.8 ps and hold +6.0 ps before routing. It routes 3,152 nets again, among them 610 scan enable nets and 1,922 nets with a pin grazed by a gcell line (the eco_route workaround), and the two cells of flow/eco_reroute.txt, which the final netlist contains under the same names.
 
@@ -83,7 +138,7 @@ Pass 7 is the router's stubborn-tiles pass, which took the last three violations
 and ten scan enable pins of the packet assembler's previous_beat registers over 320 ps, worst 344.1 ps, the class that the base revision's first round left at 34 pins.
 
 Second ECO round
-----------------
+~~~~~~~~~~~~~~~~
 
 The second round, with the base revision's scripts and 8 threads, repaired four slew and one capacitance violation with four buffers, all 24 setup endpoints by setting seven cells to SLVT and swapping the pins of two, and hold at 61 endpoints with 54 buffers:
 
@@ -96,6 +151,6 @@ The second round, with the base revision's scripts and 8 threads, repaired four 
 It routes 1,925 nets again, 1,779 of them for pins grazed by a gcell line. At the first round's pace its router would have needed about 3.8 hours, which would not have ended within the machine's run window, so the round was stopped in its first minutes and run again at 14 threads (THREADS_eco_hold in eco/final.mk). The first round's threads and layout are kept.
 
 Not run
--------
+~~~~~~~
 
 The second round's routing had not ended when this record was written. The later ECO rounds, sign-off, the project's checks and the views of the final revision have not been run, and no sign-off run was made on the first round's layout, whose own extraction already shows the misses that the second round is written for.
