@@ -51,7 +51,7 @@ and data pins over the 320 ps slew limit at SS up to 359.9 ps (_116946_/B). The 
 First ECO round of the rebuilt layout
 -------------------------------------
 
-``make final-views`` started at 02:12 from the routed layout, with the scripts of commit 02da4d9: the round leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0) and routes at 14 threads (THREADS_eco), and writes the nets it routes again and the router's report after each pass. Before routing it placed 33 clock repeaters and one driver copy on 20 clock nets over 56 ps, repaired 34 data-slew violations with 39 buffers on 30 nets and 6 resized cells, and repaired hold at 241 endpoints with 222 buffers, 301 new or resized cells in all, for setup +3.9 ps and hold +6.0 ps. It routes 2,503 nets again: 1,920 for grazed pins, the 3 of the route's last violations, the nets of the two cells of flow/eco_reroute.txt, and no scan enable net (610 in the first tree's round, of 3,152). At 14 threads the router's first pass had reached 90% in 47 minutes with 10,302 violations (the first tree's round had 16,532 at 90% after 53 minutes at 8 threads), when it stopped with DRT-1231 on the SE pin of u_path_select.sent_next_2[5][11], a scan flop on a scan enable net that the round now leaves and whose pin the grazed-pin test did not flag. The stage took the wires off that cell's nets and restarted the router in the same session at 03:28, from the 10,302 violations. Such a restart costs about a fresh round, so the round is not expected to end within the machine's run window, and it had not ended when this record was written. The stop shows that the first round's rerouting of every scan enable net also kept DRT-1231 away from their pins, beyond the grazed pins; the cell belongs in flow/eco_reroute.txt for the next run, or the scan enable nets go back to being routed again (signoff/pending, eco_route).
+``make final-views`` started at 02:12 from the routed layout, with the scripts of commit 02da4d9: the round leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0) and routes at 14 threads (THREADS_eco), and writes the nets it routes again and the router's report after each pass. Before routing it placed 33 clock repeaters and one driver copy on 20 clock nets over 56 ps, repaired 34 data-slew violations with 39 buffers on 30 nets and 6 resized cells, and repaired hold at 241 endpoints with 222 buffers, 301 new or resized cells in all, for setup +3.9 ps and hold +6.0 ps. It routes 2,503 nets again: 1,920 for grazed pins, the 3 of the route's last violations, the nets of the two cells of flow/eco_reroute.txt, and no scan enable net (610 in the first tree's round, of 3,152). At 14 threads the router's first pass had reached 90% in 53 minutes with 10,302 violations (the first tree's round had 16,532 at 90% after 53 minutes at 8 threads, so the extra threads did not shorten the pass), when it stopped with DRT-1231 on the SE pin of u_path_select.sent_next_2[5][11], a scan flop on a scan enable net that the round now leaves and whose pin the grazed-pin test did not flag. The stage took the wires off that cell's nets and restarted the router in the same session, from the 10,302 violations. Such a restart costs about a fresh round, so the round is not expected to end within the machine's run window, and it had not ended when this record was written. The stop shows that the first round's rerouting of every scan enable net also kept DRT-1231 away from their pins, beyond the grazed pins; the cell belongs in flow/eco_reroute.txt for the next run, or the scan enable nets go back to being routed again (signoff/pending, eco_route).
 
 Layouts with the re-stitch fault
 --------------------------------
