@@ -444,7 +444,11 @@ puts "eco: $drc_nets nets of the last routing violations routed again"
 # these long nets came out slower (up to 367 ps at SE pins against 320 ps) than the extraction that its slew repair
 # had read. In the final revision's first round these 610 nets, with 1,922 nets of grazed pins, made up 2,532 of the
 # 3,152 nets routed again, and its router's first pass left 23,223 violations against 9,400 and 8,721 in the base
-# revision's second and fourth rounds, which leave them.
+# revision's second and fourth rounds, which leave them. A later first round of the final revision that left them
+# stopped with DRT-1231 at an SE pin of one of them, 53 minutes into its first pass. An SDFHx1 SE pin is an M2 bar of
+# about 1 um, across two gcell lines, and on the final revision's routed layout each scan enable net met at least one
+# of its SE pins across a gcell line from the pin's preferred access point (28,917 such pins on 612 nets). When a tile
+# edge falls between that point and every access point, the router cannot connect the pin inside the tile.
 set scan_enable_nets 0
 foreach inst [$block getInsts] {
     if {$round != 1 || !$scan_enable_reroute || ![string match SDF* [[$inst getMaster] getName]]} {
