@@ -51,7 +51,20 @@ and data pins over the 320 ps slew limit at SS up to 359.9 ps (_116946_/B). The 
 First ECO round of the rebuilt layout
 -------------------------------------
 
-``make final-views`` started at 02:12 from the routed layout, with the scripts of commit 02da4d9: the round leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0) and routes at 14 threads (THREADS_eco), and writes the nets it routes again and the router's report after each pass. Before routing it placed 33 clock repeaters and one driver copy on 20 clock nets over 56 ps, repaired 34 data-slew violations with 39 buffers on 30 nets and 6 resized cells, and repaired hold at 241 endpoints with 222 buffers, 301 new or resized cells in all, for setup +3.9 ps and hold +6.0 ps. It routes 2,503 nets again: 1,920 for grazed pins, the 3 of the route's last violations, the nets of the two cells of flow/eco_reroute.txt, and no scan enable net (610 in the first tree's round, of 3,152). At 14 threads the router's first pass had reached 90% in 53 minutes with 10,302 violations (the first tree's round had 16,532 at 90% after 53 minutes at 8 threads, so the extra threads did not shorten the pass), when it stopped with DRT-1231 on the SE pin of u_path_select.sent_next_2[5][11], a scan flop on a scan enable net that the round now leaves and whose pin the grazed-pin test did not flag. The stage took the wires off that cell's nets and restarted the router in the same session, from the 10,302 violations. Such a restart costs about a fresh round, so the round is not expected to end within the machine's run window, and it had not ended when this record was written. The stop shows that the first round's rerouting of every scan enable net also kept DRT-1231 away from their pins, beyond the grazed pins; the cell belongs in flow/eco_reroute.txt for the next run, or the scan enable nets go back to being routed again (signoff/pending, eco_route).
+``make final-views`` started at 02:12 from the routed layout, with the scripts of commit 02da4d9: the round leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0) and routes at 14 threads (THREADS_eco), and writes the nets it routes again and the router's report after each pass. Before routing it placed 33 clock repeaters and one driver copy on 20 clock nets over 56 ps, repaired 34 data-slew violations with 39 buffers on 30 nets and 6 resized cells, and repaired hold at 241 endpoints with 222 buffers, 301 new or resized cells in all, for setup +3.9 ps and hold +6.0 ps. It routes 2,503 nets again: 1,920 for grazed pins, the 3 of the route's last violations, the nets of the two cells of flow/eco_reroute.txt, and no scan enable net (610 in the first tree's round, of 3,152). At 14 threads the router's first pass had reached 90% in 53 minutes with 10,302 violations (the first tree's round had 16,532 at 90% after 53 minutes at 8 threads, so the extra threads did not shorten the pass), when it stopped with DRT-1231 on the SE pin of u_path_select.sent_next_2[5][11], a scan flop on a scan enable net that the round now leaves and whose pin the grazed-pin test did not flag. The stage took the wires off that cell's nets and restarted the router in the same session, from the 10,302 violations. Such a restart costs about a fresh round, so the round is not expected to end within the machine's run window, and it had not ended when this record was written. The stop shows that the first round's rerouting of every scan enable net also kept DRT-1231 away from their pins, beyond the grazed pins; the cell belongs in flow/eco_reroute.txt for the next run, or the scan enable nets go back to being routed again (signoff/pending, eco_route). The machine's runs ended during the restart's first pass, and no eco.odb was written.
+
+The stopping pin, read on final.odb (a script in a scratch folder, not committed): the cell sits at (239.166, 103.680) um in R0; its SE pin is an M2 bar from x 239.377 to 240.416 um with its preferred access point at x 240.381 um, and the scan enable net's old wire meets the bar at x 239.400 to 239.409 um, at its other end. The gcell lines at x 239.400 and 239.970 um cross the bar (gcells of 570 nm), so a tile edge at 239.970 um leaves the wire's end and the preferred access point in different tiles. The grazed-pin test looks only for a sliver of at most 18 nm beyond the line nearest an edge of the pin and did not flag it. The same reading over the whole layout, with every gcell line between a wire point inside a pin and the pin's preferred access point counted:
+
+- 28,732 nets have such a pin (47,294 pins), against 1,936 nets that the grazed-pin test flags;
+- all 612 scan enable nets have one (28,917 SE pins);
+- 1,777 nets at SI pins and 1,301 at D pins.
+
+The reading uses the preferred access point only, since the other access points of a pin are not reachable from the database's Tcl or Python interface; it therefore over-counts, and it was not compared with the pins that stopped the router. Routing all 28,732 nets again would approach a full route, so the rule was not widened. The first round routes every scan enable net again instead (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk, commit d9aa25b), as the first tree's round did, which ended without DRT-1231; ``make final-eco`` runs that round alone.
+
+First ECO round with the scan enable nets routed again
+------------------------------------------------------
+
+``make final-eco`` at commit d9aa25b, started at 03:59, 14 threads, alone on the machine. Result below when the round ends.
 
 Layouts with the re-stitch fault
 --------------------------------
