@@ -64,7 +64,30 @@ The reading uses the preferred access point only, since the other access points 
 First ECO round with the scan enable nets routed again
 ------------------------------------------------------
 
-``make final-eco`` at commit d9aa25b, started at 03:59, 14 threads, alone on the machine. Result below when the round ends.
+``make final-eco`` at commit d9aa25b, 14 threads, alone on the machine. Before routing the round made the same repairs as the run before it (33 clock repeaters and one driver copy on 20 clock nets, 39 slew buffers on 30 nets and 6 resized cells, 222 hold buffers for 241 endpoints), and it routes 3,101 nets again: 3 of the route's last violations, 610 scan enable nets, 1,910 nets of grazed pins and the nets of the two cells of flow/eco_reroute.txt. The router's passes (counts at the end of each pass):
+
+==========  ==========  ========
+pass        violations  minutes
+==========  ==========  ========
+0           23,859      62.3
+1           4,649       65.5
+2           3,941       42.2
+3           163         35.2
+4           9           7.9
+5           9           2.8
+6           0           14.5
+==========  ==========  ========
+
+Pass 5 is the router's guides-tiles pass and pass 6 its stubborn-tiles pass. There was no DRT-1231. The router took 3 hours 50 minutes (28.9 CPU hours) with a peak of 45.3 GB, and the stage 4 hours 0 minutes (14,413 s). The antenna check found no net or pin violation, and the GDS (786,120 instances of 127 masters) passed the stream check. ``make final-equiv-gate GATE_LAYOUT=eco`` passed on eco.odb. The round's own extraction gives:
+
+::
+
+    tns max 0.0
+    worst slack max 4.1
+    worst slack min -1.7
+    clock pins over 64 ps at the slow corner: 0, worst 62.8 ps
+
+against -17.6 ps, -6.2 ps and 8 clock pins over 64 ps (worst 73.6 ps) for the first tree's first round. Its data slew, its cell area and sign-off's judgement of it were not read, because the second round started on it at once and holds the machine's memory. The second round (``make final-views``, which goes on to the flavor round, the fourth round and the views) started at 08:01.
 
 Layouts with the re-stitch fault
 --------------------------------
