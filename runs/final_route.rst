@@ -87,7 +87,28 @@ Pass 5 is the router's guides-tiles pass and pass 6 its stubborn-tiles pass. The
     worst slack min -1.7
     clock pins over 64 ps at the slow corner: 0, worst 62.8 ps
 
-against -17.6 ps, -6.2 ps and 8 clock pins over 64 ps (worst 73.6 ps) for the first tree's first round. Its data slew, its cell area and sign-off's judgement of it were not read, because the second round started on it at once and holds the machine's memory. The second round (``make final-views``, which goes on to the flavor round, the fourth round and the views) started at 08:01.
+against -17.6 ps, -6.2 ps and 8 clock pins over 64 ps (worst 73.6 ps) for the first tree's first round. Sign-off's timing checks on it, run beside the second round's first minutes at 4 threads (``signoff run signoff/rqpg_final.toml --only parasitics,slack,clocks,electrical -D layout=eco --out build/signoff/final-eco-timing -j 4``, SIGNOFF FAIL on slack alone, 3 of those 4 checks pass):
+
+======================================  ==========================================================================
+item                                    eco.odb of d9aa25b
+======================================  ==========================================================================
+setup, func, SS                         +4.1 ps, u_recycle.line_valid[0] to u_recycle.g_mark[20].row[4]
+setup, func, TT and FF                  +139.2 ps and +200.6 ps
+hold, FF, both modes                    -1.7 ps, u_header_builder.config_sum[7] to checksum_sum_3[8]; 3 of 35,857
+                                        endpoints miss, by 2.8 ps in all
+hold, SS and TT, both modes             +2.1 ps and +7.4 ps
+electrical, every corner and mode       no slew or capacitance miss; worst slew 305.5 ps at FF (SE pin of
+                                        u_csr.g_dest[13].g_gate[3].u_gate.u_icg), worst load 18.46 fF
+clocks                                  16 of 16 pass; register clock pins at most 49.98 ps at TT (16,622 pins)
+port registers from their mean, SS      27.0 ps (25.0 ps at TT, 23.3 ps at FF), within 55.6 ps and the 40 ps aim
+======================================  ==========================================================================
+
+The checks that this run left out (equiv apart, which the gate ran) were not run on this layout: routing, drc, lvs, antenna, power, ir, gate-level simulation and the rest. The layout's cell area and the project's checks were not read either, because the second round holds the machine's memory.
+
+Second ECO round of the rebuilt layout
+--------------------------------------
+
+``make final-views`` at commit 20b2977 started the second round at 08:01 on eco.odb (it goes on to the flavor round, the fourth round and the views). Before routing, on the first round's own extraction, it placed 4 clock repeaters and one driver copy on 6 clock nets over 56 ps and repaired hold and slew, 63 new or resized cells in all, for setup +6.2 ps and hold +6.0 ps. It routes 1,917 nets again, 1,782 of them for grazed pins. Its first pass had 3,339 violations at 30% after 18 minutes, against 7,126 at the same point in the first round. It had not ended when this record was written.
 
 Layouts with the re-stitch fault
 --------------------------------

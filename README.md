@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Its routed layout and first ECO round (runs/final_route.rst) carry a fault of the clock-tree stage: the scan re-stitch moved a slew buffer with the end of a scan chain, and with it four functional loads of u_feedback.capture_cwnd[10], so the first full sign-off run of the final revision (`signoff run signoff/rqpg_final.toml -D layout=eco`, runs/final_equivalence.rst) fails equiv, rtl and gate-level simulation, while routing, DRC and LVS pass. flow/scan_restitch.tcl is fixed, and the final revision was built again from the tree stage, whose stages now give the macro clock pins their setup uncertainty; equiv passes on its tree and global route, and make now runs that check after both stages. Its new detailed route (`make final-route` at 004c99e, runs/final_route.rst) ended with four violations against the rails for the first ECO round to route again, and on sign-off's extraction reads setup +3.9 ps at SS and hold -17.1 ps at FF, against -22.0 ps and -20.4 ps for the first tree's route. Its first ECO round (`make final-eco` at d9aa25b) routed clean in seven passes without DRT-1231 and reads setup +4.1 ps and hold -1.7 ps on its own extraction, with no clock pin over 64 ps at SS; equiv passes on it. Its second, flavor and fourth rounds, sign-off and views have not run to an end. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Its routed layout and first ECO round (runs/final_route.rst) carry a fault of the clock-tree stage: the scan re-stitch moved a slew buffer with the end of a scan chain, and with it four functional loads of u_feedback.capture_cwnd[10], so the first full sign-off run of the final revision (`signoff run signoff/rqpg_final.toml -D layout=eco`, runs/final_equivalence.rst) fails equiv, rtl and gate-level simulation, while routing, DRC and LVS pass. flow/scan_restitch.tcl is fixed, and the final revision was built again from the tree stage, whose stages now give the macro clock pins their setup uncertainty; equiv passes on its tree and global route, and make now runs that check after both stages. Its new detailed route (`make final-route` at 004c99e, runs/final_route.rst) ended with four violations against the rails for the first ECO round to route again, and on sign-off's extraction reads setup +3.9 ps at SS and hold -17.1 ps at FF, against -22.0 ps and -20.4 ps for the first tree's route. Its first ECO round (`make final-eco` at d9aa25b) routed clean in seven passes without DRT-1231 and reads setup +4.1 ps and hold -1.7 ps on its own extraction, with no clock pin over 64 ps at SS; equiv passes on it. Sign-off's parasitics, slack, clocks and electrical checks alone on that layout fail only hold, at 3 of 35,857 endpoints at FF by at most 1.7 ps, with setup +4.1 ps at SS, no slew or capacitance miss, register clock pins at most 50.0 ps at TT and the port registers within 27.0 ps; the other checks were not run on it. Its second, flavor and fourth rounds, sign-off and views have not run to an end. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -22,7 +22,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
 | setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | fourth ECO round of the layout of 837261d: setup +17.8 ps at SS (func; +838 ps in shift), hold +6.1 ps at FF, +13.2 ps at TT and +17.8 ps at SS, both modes, met. Third round +3.2 ps and -6.8 ps, second +12.7 ps and -6.8 ps, first +2.7 ps and -13.2 ps. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9b94827, 9e2c143, 6ffb5f1 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.4 ps at SS, 37.3 ps at TT, 30.8 ps at FF after the fourth ECO round, sign-off's clocks check (50.5 ps after the third, 50.1 ps after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed | runs/eco_fourth.rst, runs/route_fourth.rst | 4fb02b3, 1da6ee4, 9e2c143, 837261d |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.4 ps at SS, 37.3 ps at TT, 30.8 ps at FF after the fourth ECO round, sign-off's clocks check (50.5 ps after the third, 50.1 ps after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed. Final revision, first ECO round of the rebuilt tree: 27.0 ps at SS, 25.0 ps at TT, 23.3 ps at FF (sign-off's clocks check alone), within the aim | runs/eco_fourth.rst, runs/route_fourth.rst, runs/final_route.rst | 4fb02b3, 1da6ee4, 9e2c143, 837261d, d9aa25b |
 | path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
@@ -51,7 +51,7 @@ Closed: the interface specification, the protocol models (make model) with the f
 Open:
 
 * The base revision's sign-off rests on a layout built stage by stage, not on one `make signoff` from a clean checkout. That run has never been made: the base revision alone is a detailed route of about 3.5 hours and three routed ECO rounds of 2.5 to 3.3 hours each, and the router's 44 GB allows one route at a time on this machine, so the rebuild is longer than a session.
-* The port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at. The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
+* The base revision's port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at (the final revision's first ECO round of its rebuilt tree reads 27.0 ps). The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * The base revision's stages from the clock tree on time the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. Its ECO rounds give it back, and sign-off is not affected. The final revision's tree and global-route stages give it back too (flow/macro_setup.tcl, MACRO_SETUP_UNCERTAINTY=1 in eco/final.mk), after a trial on its placement moved the worst setup slack at global route from -18.0 ps to +23.7 ps on the same timing script (runs/macro_uncertainty_trial.rst). The base revision's signed-off layout was built without it, and turning it on there rebuilds that layout from the tree.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
 * The final revision's ECO rounds, sign-off and views, and release 1.0. The tree and global-route stages have been run again with the fixed scan re-stitch, and equiv passes on both databases (runs/final_equivalence.rst). The detailed route of that tree took 4 hours 15 minutes (router 4 hours 7 minutes, 42.5 GB peak) and left four violations against the rails; sign-off's extraction reads setup +3.9 ps and hold -17.1 ps on it, with 30 clock pins over 64 ps at SS (runs/final_route.rst). A first ECO round that left the scan enable nets' wires (2,503 nets routed again, 10,302 violations at 90% of the first pass) stopped with DRT-1231 on the SE pin of a scan flop whose net it no longer routed again, and the machine's runs ended during the stage's restart. On the routed layout every scan enable net meets some SE pin across a gcell line from the pin's preferred access point, so the final revision's first round routes them all again (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk). That round (3,101 nets) routed clean in seven passes, 23,859 violations after the first, with a router time of 3 hours 50 minutes and a 45.3 GB peak at 14 threads, and reads setup +4.1 ps (TNS 0) and hold -1.7 ps on its own extraction with no clock pin over 64 ps at SS (runs/final_route.rst); sign-off has not judged it. The second round started on it. The earlier detailed route took 4 hours 3 minutes and the first ECO round's router 3 hours 47 minutes with a 45.8 GB peak, because the router's first three passes build, check and hold every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. A second round started at 8 threads would not have ended within the machine's run window, and 14 threads ran the first 40% of its first pass only about 7% faster, with the same memory, so the final revision's second and fourth rounds are set to 14 threads (THREADS_eco_hold and THREADS_eco_fix in eco/final.mk).
