@@ -108,7 +108,7 @@ The checks that this run left out (equiv apart, which the gate ran) were not run
 Second ECO round of the rebuilt layout
 --------------------------------------
 
-``make final-views`` at commit 20b2977 started the second round at 08:01 on eco.odb (it goes on to the flavor round, the fourth round and the views). Before routing, on the first round's own extraction, it placed 4 clock repeaters and one driver copy on 6 clock nets over 56 ps and repaired hold and slew, 63 new or resized cells in all, for setup +6.2 ps and hold +6.0 ps. It routes 1,917 nets again, 1,782 of them for grazed pins. Its first pass had 3,339 violations at 30% after 18 minutes, against 7,126 at the same point in the first round. It had not ended when this record was written.
+``make final-views`` at commit 20b2977 started the second round at 08:01 on eco.odb (it goes on to the flavor round, the fourth round and the views). Before routing, on the first round's own extraction, it placed 4 clock repeaters and one driver copy on 6 clock nets over 56 ps and repaired hold and slew, 63 new or resized cells in all, for setup +6.2 ps and hold +6.0 ps. It routes 1,917 nets again, 1,782 of them for grazed pins. Its first pass had 3,339 violations at 30% after 18 minutes, against 7,126 at the same point in the first round, and 7,651 at 90% after 50 minutes. Then the router stopped with DRT-1231 on the SE pin of u_path_select.sent_next_2[5][11] again, the pin that stopped the earlier first round, although the first round had taken that scan enable net's wires off and routed it afresh. On eco.odb the net's wire points near the cell are an M3 segment at x 239.301 um (y 103.725 to 103.788 um), left of the pin's M2 bar (x 239.377 to 240.416 um), whose preferred access point is still at x 240.381 um; the reading took wire points only, not the wire's patches, so how that wire joins the bar was not read. The stop is therefore not only that of an old wire made against access points that the round has since changed. The stage took the wires off that cell's nets and restarted the router at 09:12 (restart 1), which costs another first pass; it had not ended when this record was written, and it is not expected to end within the machine's run window. The cell belongs on a list that the later rounds read (the second and fourth), since flow/eco_reroute.txt is also an input of the first round, whose layout is kept.
 
 Layouts with the re-stitch fault
 --------------------------------

@@ -54,7 +54,7 @@ Open:
 * The base revision's port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at (the final revision's first ECO round of its rebuilt tree reads 27.0 ps). The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * The base revision's stages from the clock tree on time the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. Its ECO rounds give it back, and sign-off is not affected. The final revision's tree and global-route stages give it back too (flow/macro_setup.tcl, MACRO_SETUP_UNCERTAINTY=1 in eco/final.mk), after a trial on its placement moved the worst setup slack at global route from -18.0 ps to +23.7 ps on the same timing script (runs/macro_uncertainty_trial.rst). The base revision's signed-off layout was built without it, and turning it on there rebuilds that layout from the tree.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's ECO rounds, sign-off and views, and release 1.0. The tree and global-route stages have been run again with the fixed scan re-stitch, and equiv passes on both databases (runs/final_equivalence.rst). The detailed route of that tree took 4 hours 15 minutes (router 4 hours 7 minutes, 42.5 GB peak) and left four violations against the rails; sign-off's extraction reads setup +3.9 ps and hold -17.1 ps on it, with 30 clock pins over 64 ps at SS (runs/final_route.rst). A first ECO round that left the scan enable nets' wires (2,503 nets routed again, 10,302 violations at 90% of the first pass) stopped with DRT-1231 on the SE pin of a scan flop whose net it no longer routed again, and the machine's runs ended during the stage's restart. On the routed layout every scan enable net meets some SE pin across a gcell line from the pin's preferred access point, so the final revision's first round routes them all again (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk). That round (3,101 nets) routed clean in seven passes, 23,859 violations after the first, with a router time of 3 hours 50 minutes and a 45.3 GB peak at 14 threads, and reads setup +4.1 ps (TNS 0) and hold -1.7 ps on its own extraction with no clock pin over 64 ps at SS (runs/final_route.rst); sign-off has not judged it. The second round started on it. The earlier detailed route took 4 hours 3 minutes and the first ECO round's router 3 hours 47 minutes with a 45.8 GB peak, because the router's first three passes build, check and hold every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. A second round started at 8 threads would not have ended within the machine's run window, and 14 threads ran the first 40% of its first pass only about 7% faster, with the same memory, so the final revision's second and fourth rounds are set to 14 threads (THREADS_eco_hold and THREADS_eco_fix in eco/final.mk).
+* The final revision's ECO rounds, sign-off and views, and release 1.0. The tree and global-route stages have been run again with the fixed scan re-stitch, and equiv passes on both databases (runs/final_equivalence.rst). The detailed route of that tree took 4 hours 15 minutes (router 4 hours 7 minutes, 42.5 GB peak) and left four violations against the rails; sign-off's extraction reads setup +3.9 ps and hold -17.1 ps on it, with 30 clock pins over 64 ps at SS (runs/final_route.rst). A first ECO round that left the scan enable nets' wires (2,503 nets routed again, 10,302 violations at 90% of the first pass) stopped with DRT-1231 on the SE pin of a scan flop whose net it no longer routed again, and the machine's runs ended during the stage's restart. On the routed layout every scan enable net meets some SE pin across a gcell line from the pin's preferred access point, so the final revision's first round routes them all again (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk). That round (3,101 nets) routed clean in seven passes, 23,859 violations after the first, with a router time of 3 hours 50 minutes and a 45.3 GB peak at 14 threads, and reads setup +4.1 ps (TNS 0) and hold -1.7 ps on its own extraction with no clock pin over 64 ps at SS (runs/final_route.rst); sign-off has not judged it. The second round started on it, and 50 minutes into its first pass it stopped with DRT-1231 at the same SE pin, on the wire that the first round had routed afresh; the stage restarted its router, which is not expected to end within the machine's run window, and the cell goes on a list for the later rounds. The earlier detailed route took 4 hours 3 minutes and the first ECO round's router 3 hours 47 minutes with a 45.8 GB peak, because the router's first three passes build, check and hold every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. A second round started at 8 threads would not have ended within the machine's run window, and 14 threads ran the first 40% of its first pass only about 7% faster, with the same memory, so the final revision's second and fourth rounds are set to 14 threads (THREADS_eco_hold and THREADS_eco_fix in eco/final.mk).
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. The first slot of each hot pair is held. Its flags leave packets outstanding, and its drains wait until every enabled path of it is marked in every admissible state of the model and the block has stopped. In the bench's draw (seed 21) each of the eight held slots had all six paths marked at once and was drained while the block waited, and the run fails if no slot gets there.
 * The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles. A word of a recycling path counts before a packet only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, and the retest it arms only from 16 cycles, as the pipeline table gives. Each word is written within 24 cycles, so it must count before a segment whose cycle 0 can come no earlier than 25 cycles after the word's arrival, or 29 cycles for its retest. That earliest cycle 0 is three cycles after the WQE's transfer and two after the segment before. A later word merges into a queued entry only when it arrives at least two cycles before that entry's latest write. Three directed recycling runs and the random run show a word at exactly 12 cycles. No run shows a retest at 16 cycles, and the bounds on what must count were not probed. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
 * The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, and so does one 18 cycles stricter (19 fails in feedback_peak at cycle 83922), because the block writes a word far inside the contract's 24 cycles, so no run can reach that bound. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted. Register reads of acked and cwnd keep the base rule in both models: a word must be seen when it arrived at least 24 cycles before the read's request, and may be seen up to the answer. Those bounds were not compared with the pipeline table.
