@@ -121,8 +121,10 @@ The block's supply pins are the straps of its M8 and M9 mesh, which lie under th
 The power figures assume 3 mW for each of the eight 128x64 register-file macros and 4 mW for each of the four 64x256 SRAMs, 40 mW in all, as the requirements state, with the workload run's activity for the logic.
 The macros' timing and power views are typical only, so every figure that rests on them is an estimate.
 
-The limit on static IR drop is 3% of the supply on each rail. The block's own figure is taken with the supply applied at the feed points under its pads, and is 0.78% on VDD and 0.63% on VSS at placement (:doc:`spec`, Power and IR drop).
-The drop of the package and the bumps is the chip's share of the same 3%, and the chip must keep it within what the block's figure leaves.
+The limit on static IR drop is 3% of the supply on each rail, and it covers the drop of the package and the bumps added to the block's own.
+The block's drop is taken with the supply applied at the feed points under its pads.
+Sign-off's ir check reads 1.93% on VDD and 0.64% on VSS on the layout of the base revision's fourth ECO round (commit 4fb02b3, the run that gave SIGNOFF PASS), so the package and the bumps must stay within 1.07% of VDD and 2.36% of VSS.
+The final revision's routed drop has not been measured (:doc:`spec`, Power and IR drop).
 
 Port budgets
 ------------

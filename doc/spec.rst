@@ -866,8 +866,16 @@ slow, 0.63 V       58.7 (cells 18.4, macros 40.25)         0.85% (5.4 mV)  0.78%
 
 The typical corner is the sign-off case.
 The worst VDD spot is the clock gate of the ICRC append stage, which drives its whole register group before the clock tree exists. The worst VSS spot lies over QP context B and path bank 0.
-The clock tree, hold buffers and repair will add power, and the drop grows with it, but the limit leaves a margin of about 3.8 times.
-Sign-off's own power and ir checks need the routed layout and have not been run yet.
+The clock tree, hold buffers and repair add power, and the drop grows with it.
+Sign-off's ir check on the routed layout gives the block's figure, and the package and the bumps must stay within what it leaves of the 3%:
+
+========  ===============================================================  ============  ============  ==========  ==========
+revision  run                                                              VDD           VSS           left, VDD   left, VSS
+========  ===============================================================  ============  ============  ==========  ==========
+base      ``signoff run signoff/rqpg.toml -D layout=eco_fix`` at commit    1.93%         0.64%         1.07%       2.36%
+          4fb02b3, on the fourth ECO round's layout (SIGNOFF PASS)
+final     \-                                                               not measured  not measured  \-          \-
+========  ===============================================================  ============  ============  ==========  ==========
 
 Final revision
 --------------
