@@ -45,7 +45,7 @@ acked and cwnd are absolute values in path units of 64 bytes.
 A packet with B payload bytes counts max(1, ceil(B / 64)) units, and the congestion-control block must add the same amount to acked when the packet is acknowledged and when it is declared lost, so that a path with nothing outstanding has acked equal to sent.
 Bits 42 (congested) and 43 (timed out) are ignored by the base revision and are read by the final revision, so they must carry their meaning from the start.
 
-Words that arrive while rst_core_n is low, and during the clear, are ignored.
+Words that arrive while rst_core_n is low, in the first three clk_core cycles after it rises, or during the clear are ignored (:doc:`interface`, Feedback).
 
 Register port
 -------------

@@ -197,7 +197,7 @@ bits     field      meaning
 A word is taken in every cycle in which fb_valid is high. There is no ready.
 The word writes acked and cwnd of its slot and path in the path banks. Words for the same slot and path are applied in arrival order, and the last one wins.
 A word for a path index of NUM_PATHS or above is ignored and increments FB_IGNORE_COUNT.
-Words that arrive while rst_core_n is low are ignored. Words that arrive during the clear (STATUS.clear_done low) are ignored and increment FB_IGNORE_COUNT.
+Words that arrive while rst_core_n is low are ignored, and so are words in the first three clk_core cycles after it rises, which may or may not be counted. Words that arrive during the clear (STATUS.clear_done low) are ignored and increment FB_IGNORE_COUNT.
 
 The contract is at most 8 words in any 16 consecutive cycles. Within it no word is lost, and each word is written into the path bank within 24 cycles of its arrival.
 A word that finds the feedback queue full is dropped and increments FB_DROP_COUNT.
