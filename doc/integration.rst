@@ -15,6 +15,7 @@ clk_reg    10 ns        register port, asynchronous to clk_core
 =========  ===========  ===================================================================
 
 The two clocks are asynchronous to each other, and every crossing is synchronized inside the block.
+The ratio that the clocks must keep in functional mode is given in :doc:`interface`, Ports.
 In shift mode both clocks run at 100 MHz.
 Both clock pins are on the east edge, and the clk_core tree inside the block is balanced for the port registers along the south edge.
 
@@ -23,7 +24,7 @@ Resets
 
 rst_core_n resets the core domain and rst_reg_n the register half of the register port. Both are active low.
 Each is asserted asynchronously and released through a synchronizer inside the block, so its rising edge need not be synchronous to any clock.
-Each must stay low for at least four clk_reg cycles (40 ns), and both clocks must run for the whole of that time.
+Each must stay low for at least four cycles of clk_reg (40 ns at 100 MHz), and both clocks must run for the whole of that time.
 Either reset may be asserted alone, and the outcome of each alone and of both together is given in :doc:`interface`, Resets.
 
 While rst_core_n is low the neighbours of the block must restart their streams:

@@ -41,6 +41,8 @@ scan_in            in    16     \-        scan chain inputs (chain 0 on clk_reg,
 scan_out           out   16     \-        scan chain outputs
 =================  ====  =====  ========  ==========================================================
 
+In functional mode clk_core must run more than three times as fast as clk_reg (:doc:`spec`, Minimum reset length).
+
 Multi-byte header fields, addresses and register values go on the wire most significant byte first (network order).
 The streams follow AXI4-Stream: a beat is transferred in a cycle in which valid and ready are both high, and valid, once high, is held with its data until the transfer.
 scan_en must be low in functional operation.
@@ -311,7 +313,7 @@ Windows and contexts must be written after the clear. Configuration registers an
 Resets
 ------
 
-Each reset is asserted asynchronously, and must stay low for at least four clk_reg cycles (40 ns), with both clocks running.
+Each reset is asserted asynchronously, and must stay low for at least four cycles of clk_reg (40 ns at 100 MHz), with both clocks running.
 A reset of one domain alone leaves the other domain's state as it is, except as stated here.
 
 rst_core_n low:

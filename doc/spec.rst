@@ -357,7 +357,7 @@ Register bridge
 rqpg_reg_bridge has a register half on clk_reg and a core half on clk_core, each reset only by its own domain's synchronized reset.
 One access is in flight at a time. The register half latches the direction, address and write data and then toggles a request bit, and the core half answers with the read data in a register and a toggled answer bit.
 The fields and the read data are held stable from the toggle that announces them until the next access, so only the two toggle bits and two levels pass through synchronizers.
-The handshake relies on clk_core being the faster clock, with at least one clk_core edge in every clk_reg cycle, which the nominal 900 and 100 MHz give about nine times over. With a slower clk_core the core half can see a register reset too late and run an access whose fields have since been replaced.
+The handshake needs clk_core to run more than three times as fast as clk_reg (`Minimum reset length`_), and the nominal 900 and 100 MHz give a ratio of nine. With a slower clk_core the core half can see a register reset too late and run an access whose fields have since been replaced.
 
 ===================  ===========  =================================================================================
 signal               from, to     meaning
@@ -482,8 +482,8 @@ After a register reset alone the core half drops core ready within 16.7 ns, and 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be low for at least four clk_reg cycles (40 ns, which is 36 clk_core cycles), with both clocks running.
-In the derivation T_c is 1.111 ns, T_r is 10 ns, L is the time the pin is low, and a crossing wire takes at most 1.111 ns, the bound of the constraints.
+Each reset must be low for at least four cycles of clk_reg (40 ns at 100 MHz), with both clocks running.
+In the derivation T_c and T_r are the periods of clk_core and clk_reg, 1.111 ns and 10 ns in the figures, L is the time the pin is low, and a crossing wire takes at most 1.111 ns, the bound of the constraints.
 A level that reaches the first stage of a two-flop synchronizer at time a is acted on by the receiving logic no earlier than a + 2T and no later than a + 4T of the receiving clock, because the first edge may resolve to the old value.
 
 ===================================================  =========================================  =========================================
@@ -501,11 +501,12 @@ core half sees a register reset                      register running low for L 
 register half sees a core reset                      core ready low for L + 130T_c (the clear)  4T_r = 40 ns
 register half aborts before the aligned answer       the answer acts no earlier than            the abort is registered by
 toggle can act                                       L + 2T_c + 2T_r = L + 22.2 ns              2T_c + 4T_r = 42.2 ns, so L above
-                                                                                                20.0 ns
+                                                                                                2T_r = 20.0 ns
 ===================================================  =========================================  =========================================
 
 The last row sets the minimum. After a core reset the core half aligns its answer toggle with the request toggle while core ready is low, and the register half must have taken the abort before it sees that aligned toggle, or it would complete the access with stale data.
-Four clk_reg cycles leave 20 ns, two clk_reg cycles, beyond that need. Three would leave 10 ns, and two would leave none.
+Four clk_reg cycles leave two clk_reg cycles beyond that need at any clock rate. Three would leave one, and two would leave none.
+The fourth row needs T_r + 2T_c above T_c + 4T_c, so clk_core must run more than three times as fast as clk_reg. With that ratio and four clk_reg cycles of reset every other row holds as well.
 Every pipeline of the core domain is cleared in one edge, since all of its valids have synchronous resets.
 The clear then keeps core ready low for 128 cycles after the core reset, so the alignment, the rise of core ready and the first new access are far from any race.
 
