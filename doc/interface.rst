@@ -209,6 +209,11 @@ In the final revision a word with congested or timed out set starts the recyclin
 The congestion-control block must count acked in the block's path units: a packet with B payload bytes adds max(1, ceil(B / 64)) to sent, and the same amount must be added to acked when it is acknowledged or declared lost.
 A path with nothing outstanding then has acked equal to sent.
 
+The congestion-control block knows the path of a packet from its UDP source port, which names the path only while the entropy offsets of the slot's paths differ.
+In the final revision a recycle can give a path the offset that another path of the slot gave up in an earlier recycle.
+Packets of the earlier path that are still inside the block at the later recycle then leave with the same source port as the later path's packets.
+QP context B and the path words, read through the register port, show which offset each path holds and how much each has sent.
+
 Path choice
 -----------
 
