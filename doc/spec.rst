@@ -703,7 +703,7 @@ Every clock gate drives a tree of its own below it.
 The CSR's gates are moved to the centre of their registers before the tree is built. Placement puts them side by side beside the decode that drives their enables, while the 16 or 32 registers of each gate spread along the header lanes that read them, so their root nets would all leave from one spot.
 
 Sign-off holds every clock pin to 60 ps of slew at the typical corner. The tree is built and judged at the slow corner, so the constraints of both modes set ``set_max_transition -clock_path`` to the slow-corner value that keeps a pin within 60 ps at TT.
-On the routed layout of the second ECO stage (sign-off's extraction), the 418 clock pins between 50 and 70 ps at TT were 1.066 to 1.25 times slower at SS. The limit at SS is therefore 60 x 1.066, rounded down to 64 ps.
+On the routed layout of the second ECO stage (sign-off's extraction), the 418 clock pins between 50 and 70 ps at TT were 1.066 to 1.25 times slower at SS. The limit at SS is therefore 60 x 1.066 = 63.96 ps, rounded up to 64 ps.
 The tree builder sizes its nets against the Liberty limit of 320 ps and does not read the constraint, so the clock-tree stage repairs every clock net with a load over the limit: first a stronger driver, then one buffer for each group of loads within 20 um of each other.
 It repairs to 80% of the limit (51.2 ps) on placement parasitics, because routed clock nets come out longer than the estimate.
 After the tree, branches whose latest register is a delay step (40 ps at SS) or more ahead of the 99th percentile of all registers are delayed, and early branches of one net that stand within 20 um of each other share one delay buffer at their centre, so that no net carries a row of delay buffers.

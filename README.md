@@ -93,7 +93,7 @@ Other targets:
 | make checks | four-state reset simulation, SLVT share, utilization, scan shift simulation, clock-pin slew |
 | make bench | sign-off's bench, coverage and mutants checks |
 | make model | the Murphi models of the messages and the selection pipeline, base and final revision |
-| make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1), the routed ECO rounds at 14 threads, and a first ECO round that leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0; the base revision's default of 1 routes them again, as its recorded layout was built) |
+| make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1), the routed ECO rounds at 14 threads, and a first ECO round that routes the scan enable nets again, as the base revision's does (ECO_SCAN_ENABLE_REROUTE=1) |
 | make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
 | make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
 | make formal-bridge | the proof that mutant 100 of the register bridge cannot be seen where the core fields are read (SymbiYosys, abc pdr, about 11 minutes) |
