@@ -210,9 +210,8 @@ The congestion-control block must count acked in the block's path units: a packe
 A path with nothing outstanding then has acked equal to sent.
 
 The congestion-control block knows the path of a packet from its UDP source port, which names the path only while the entropy offsets of the slot's paths differ.
-In the final revision a recycle can give a path the offset that another path of the slot gave up in an earlier recycle.
-Packets of the earlier path that are still inside the block at the later recycle then leave with the same source port as the later path's packets.
-QP context B and the path words, read through the register port, show which offset each path holds and how much each has sent.
+In the final revision a recycle gives a path the lowest free offset, which can be the one that another path of the slot gave up in an earlier recycle.
+So while two paths of one slot are marked, a packet that carries an offset freed by a recycle may belong to either of them, and QP context B, read through the register port, tells which path holds that offset.
 
 Path choice
 -----------
