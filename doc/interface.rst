@@ -204,7 +204,7 @@ Words that arrive while rst_core_n is low are ignored, and so are words in the f
 The contract is at most 8 words in any 16 consecutive cycles. Within it no word is lost, and each word is written into the path bank within 24 cycles of its arrival.
 A word that finds the feedback queue full is dropped and increments FB_DROP_COUNT.
 
-In the final revision a word with congested or timed out set starts the recycling of its path, which gives the path a new entropy offset and resets its sequence once everything sent on it is acknowledged (:doc:`spec`, Final revision). The same section states the final revision's limit on the bound of 24 cycles.
+In the final revision a word with congested or timed out set starts the recycling of its path, which gives the path a new entropy offset and resets its sequence once everything sent on it is acknowledged (:doc:`spec`, Final revision).
 
 The congestion-control block must count acked in the block's path units: a packet with B payload bytes adds max(1, ceil(B / 64)) to sent, and the same amount must be added to acked when it is acknowledged or declared lost.
 A path with nothing outstanding then has acked equal to sent.
@@ -352,3 +352,4 @@ latency                                  at most 13 cycles from the wqe_* transf
 =======================================  ======================================================================
 
 A steady-state window for the rates starts at the first beat of a packet and ends at the first beat of a later packet, and is at least 200 packets long.
+In the final revision the packet rate holds whatever feedback arrives within the contract. Only a segment whose enabled paths are all marked waits, until one of them is recycled (:doc:`spec`, Final revision).

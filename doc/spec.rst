@@ -211,7 +211,7 @@ On the path banks' write ports the priority is the clear, then selection, then f
 The clear runs only while no segment or feedback word is taken, so in operation the order is selection, feedback, register port.
 Selection writes a given bank at most every other cycle, because segments are issued at least two cycles apart, so feedback always finds a free cycle on any bank within two cycles.
 The register port writes a table word only after the pipeline has drained (`Table access`_), so its write never meets a selection write, and it waits for a cycle without a feedback write to the same bank.
-The masks of selection and feedback are disjoint. The base revision does not merge the two into one cycle. The final revision adds the recycling logic as a writer of bits 15:0, which shares a feedback write's cycle or, for a retest, takes a cycle in which selection writes no bank (`Final revision`_).
+The masks of selection and feedback are disjoint. The base revision does not merge the two into one cycle. The final revision adds the recycling logic as a writer of bits 15:0, which only shares a feedback write (`Final revision`_).
 
 Reads of the regfiles are made by selection in cycle 0 of every segment and by the register port in a cycle in which selection does not read.
 
@@ -809,6 +809,8 @@ Feedback queue sizing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Selection writes one bank at most every other cycle, so in any two consecutive cycles with a word queued at least one word is written, even when every word is for the bank that selection writes.
+In the final revision a head may also wait for the read of its operands (`Drain test`_). A head without them in cycle t had no read in t - 1 because a segment was in cycle 0 then. It is read in t, in which no segment can be in cycle 0, and written in t + 1, in which selection writes no bank because no segment was in cycle 0 in t - 2. A head that has its operands and finds its bank written in t keeps them and is written in t + 1.
+So the same holds in both revisions, whatever the flags of the words and the marks of their paths, and the bounds below hold for both.
 Under the contract at most A(L) = 8 floor(L / 16) + min(L mod 16, 8) words arrive in any L consecutive cycles.
 Take the busy period of the queue that holds a word arriving in cycle a, starting with an arrival in cycle x into an empty queue, with L = a - x + 1.
 The word and those ahead of it number at most A(L), the queue is written from x + 2, and the word is therefore written by cycle x + 2A(L) + 1, at most 2A(L) - L + 2 cycles after its arrival.
@@ -906,60 +908,60 @@ The wait ends when one of those paths is recycled or has its mark cleared by a r
 Drain test
 ~~~~~~~~~~
 
-Every feedback write to a path that is marked after the write (its word is flagged or the path was already marked) makes a drain test, which compares acked with sent.
-The test is made in f when no segment is in cycles 0 to 3 in f and f is not a retest cycle. It then uses the acked being written and the sent stored at the start of f, which no segment can still change.
-Otherwise the write arms a retest of (s, p) for cycle f + 4, and no segment enters cycle 0 in f + 1 or in f + 3. The retest reads the path word and QP context B in f + 3 with both read ports. At the full packet rate the second gap falls into the cycle in which no segment would enter anyway, so a retest still costs one issue cycle.
-Every segment that was in cycles 0 to 3 in f has written back by the end of f + 3, and every later segment sees the mark, so the retest in f + 4 compares the acked and sent stored at the start of f + 4 without waiting for another feedback word.
-The missing issue in f + 1 keeps selection from writing any bank in f + 4. It costs one issue cycle for each armed retest.
+Every feedback write to a path that is marked after the write (its word is flagged or the path was already marked) makes a drain test in f. It compares the acked being written with the sent of (s, p) as stored at the start of f.
+A test that passes sets the path sequence to zero in the feedback write itself (bits 15:0 beside bits 63:32, since the masks are disjoint), so a test never takes a write cycle of its own.
 
-A feedback queue writes at most one word a cycle, so retests fall in different cycles and at most four are armed at once.
-A retest of a path that is no longer marked does nothing.
-A recycle of a path cancels every retest armed for it. A retest left armed could otherwise recycle the path a second time, after a new flag and while a segment issued between the two marks is still in selection.
+A segment that was in cycles 0 to 2 in f may still take the path, because it read the marks before the write of f set them, and its write-back would raise sent. Every segment that enters cycle 0 from f + 1 on sees the mark and never takes the path.
+The recycle that follows a passing test is therefore made in f when no segment is in cycles 0 to 2 in f, and otherwise 3 cycles later, in f + 3, when every such segment has written back. This recycle is pending from f to f + 3.
+A pending recycle is cancelled when selection writes back the path in f + 1 to f + 3. That write-back also writes the sequence that the segment read before f, so the path is left as if the test had not passed, and it stays marked.
+It is also cancelled by a test of the path in f + 1 to f + 3 that fails, because the recycle must follow the last acked written.
+A test that passes while a recycle of its path is pending adds nothing, because a segment that had taken the path since would have made the test fail.
+When a pending recycle falls due in f, a passing test at the feedback write of f becomes pending too, so at most one recycle is made in a cycle. At most one recycle is pending for a path and at most three are pending at once.
 
-The drain test needs the stored sent and acked of (s, p) and the offsets of slot s at the start of its cycle. They are read in the cycle before the test and brought up to date with the writes of that cycle: sent from selection's write-back register, acked from the last feedback write and the offsets from the last recycle.
-For a test at a feedback write the read is made for the next word of the feedback queue while no segment is in cycles 0 to 3. A word whose read was taken by a table access waits one cycle and is read then. For a retest the read is made in f + 3.
-No read is made ahead before the first flagged word after rst_core_n, so that the base revision's timing of every port holds until then.
+The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access reads, the path word and QP context B are read for the head of the feedback queue in the next cycle.
+The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path and recycle of the slot is applied to the kept copy, so a head that waits for its bank keeps its operands.
+Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. No read is made before that word, so the base revision's timing of every port holds until then. A table access drops the kept operands.
 
 Recycle
 ~~~~~~~
 
-A path that passes its drain test while still marked is recycled in the cycle of the test.
-It gets a new entropy offset, its sequence is set to zero and its mark is cleared, with one write of bits 15:0 of the path word and one of the path's offset field (bits 4p+3:4p) in QP context B, both at the end of that cycle. Sent and acked are not changed.
-A segment in cycle 0 in the recycle cycle reads the old offset and sequence with the mark still set and does not take the path. From the next cycle a segment reads the new offset, sequence zero and no mark.
-A test made at a feedback write shares that write's cycle on the path bank, since the masks are disjoint, so the bank takes one write with bits 63:32 from feedback and bits 15:0 from the recycle.
+A path whose drain test passes is recycled in f or, when the recycle is pending, in f + 3 unless it is cancelled.
+It gets a new entropy offset and its mark is cleared, with one write of the path's offset field (bits 4p+3:4p) in QP context B at the end of the recycle cycle. The path sequence was set to zero by the write of the test, and sent and acked are not changed.
+A segment in cycle 0 in the recycle cycle reads the old offset with the mark still set and does not take the path. From the next cycle a segment reads the new offset, sequence zero and no mark.
+A flagged word written to the path in the recycle cycle counts as written before the recycle, so the recycle clears the mark that the word sets. A mark set and a mark cleared on different paths in one cycle both take effect.
 
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the path's own offset included, taken from QP context B as stored at the start of the recycle cycle. The offsets of paths at and above NUM_PATHS are neither counted nor changed.
 With NUM_PATHS = 6 at least ten values are free, and the new offset always differs from the old one. The bench predicts the UDP source port from it.
-A disabled path with nothing outstanding passes the test at its feedback write and is recycled at once.
+A disabled path with nothing outstanding passes the test at its feedback write and is recycled at once or 3 cycles later.
 
 Writers and ports
 ~~~~~~~~~~~~~~~~~
 
-The recycling logic is a third writer of the path banks (bits 15:0) and a second writer of QP context B (the offset field).
+The recycling logic is a third writer of the path banks (bits 15:0, only within a feedback write) and a second writer of QP context B (the offset field).
+It reads the path banks and QP context B only in cycles in which no segment is in cycle 0, and selection reads them only in cycle 0, at most every other cycle.
 
-=====================  ======================================================================================================
-write cycle            rule
-=====================  ======================================================================================================
-test at a feedback     selection writes no bank in f, because no segment is in cycles 0 to 3. The recycle shares the feedback
-write (f)              write on bank p and is the only writer of QP context B
-retest (f + 4)         selection writes no bank, because of the missing issue in f + 1. The recycle takes bank p and QP context
-                       B. A feedback head for bank p waits in f + 4, whatever its slot, and so does a head on any other bank
-                       whose write would make a drain test, which is then made one cycle later
-=====================  ======================================================================================================
+==================  =========================================================================================================
+port                use by the recycling logic
+==================  =========================================================================================================
+path bank write     the sequence reset of a passing test, in the feedback write that makes the test. No cycle of its own
+QP context B write  the offset of a recycle. The clear comes first, and the register port waits while a recycle is pending
+path bank and QP    the operands of the next feedback head, in a cycle without a segment in cycle 0. Selection and table
+context B read      reads come first
+==================  =========================================================================================================
 
-A recycle therefore never waits for a port, and at most one recycle is made in a cycle.
-On the path banks the order is the clear, selection, the recycle of a retest, feedback, and the register port. On QP context B it is the recycle, then the register port.
-Each retest can hold the feedback head for one cycle. With R retests on the banks of the waiting words in one busy period of the queue, the bound of `Feedback queue sizing`_ becomes 10 + R cycles and the occupancy 5 + R entries, so the contract's 24 cycles and the eight entries hold while at most three retests fall into one busy period. A longer run of feedback words on marked paths of one bank during traffic can drop a word, which is counted in FB_DROP_COUNT.
+The recycling logic therefore never stops selection and never takes a write cycle of a path bank, and selection issues a segment whenever the base revision would, except while every enabled path of its slot is marked (`Marks`_).
+A feedback head waits for its operands at most one cycle, which keeps the bound of `Feedback queue sizing`_ for the final revision with any feedback within the contract.
+On the path banks the order is the clear, selection, feedback with the sequence reset, and the register port. On QP context B it is the clear, the recycle, then the register port.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no retest is armed and, once a flagged word has arrived since rst_core_n, the feedback queue is empty. A path bank write waits for such a cycle in which its bank is also free.
+A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no recycle is pending and, once a flagged word has arrived since rst_core_n, the feedback queue and its input register are empty. A path bank write waits for such a cycle in which its bank is also free.
 Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test.
-s - r can then exceed 4 by up to four cycles for an armed retest and by the time until the feedback queue is next empty. Feedback that never lets the queue empty would hold table accesses back, and no bound on that wait has been derived for the final revision.
+s - r can then exceed 4 by up to three cycles for a pending recycle and by the time until the feedback queue is next empty. Feedback that never lets the queue empty would hold table accesses back, and no bound on that wait has been derived for the final revision.
 
-A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is armed or made in that cycle, so none is cancelled or repeated. A flagged feedback word written later marks the path again.
-A register write of QP context B changes neither the marks nor an armed retest. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word.
+A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is made and no recycle is pending in that cycle. A flagged feedback word written later marks the path again.
+A register write of QP context B changes no mark. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word.
 Software must still not write a slot's QP context B while a WQE of that slot is inside the block (:doc:`interface`, WQE descriptors).
 
 The final revision adds no register, counter or status bit. Recycles are seen in QP context B (the new offset) and in the path word (the sequence reset), and the marks cannot be read.
