@@ -951,7 +951,7 @@ context B read      reads come first
 
 The recycling logic therefore never stops selection and never takes a write cycle of a path bank, and selection issues a segment whenever the base revision would, except while every enabled path of its slot is marked (`Marks`_).
 A feedback head waits for its operands at most one cycle, which keeps the bound of `Feedback queue sizing`_ for the final revision with any feedback within the contract.
-On the path banks the order is the clear, selection, feedback with the sequence reset, and the register port. On QP context B it is the clear, the recycle, then the register port.
+On the path banks the order is the clear, selection, feedback with the sequence reset, and the register port. On QP context B the clear comes first, and the recycle and the register port never meet, because a table access waits while a recycle can be made.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
