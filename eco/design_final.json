@@ -65,7 +65,7 @@
       "+test=reassign_recycling_slot+lengths +seed=16",
       "+test=flag_merge+reset_sweep +seed=17",
       "+test=units_drain+windows+small_mtu +seed=18",
-      "+test=recycle_all_paths+random +seed=19",
+      "+test=recycle_all_paths+random+recycle_drain_stop +seed=19",
       "+test=recycle_back_to_back+max_length +seed=20",
       "+test=recycle_feedback_peak+recycle_random +seed=21",
       "+test=retest_cases +seed=22"
