@@ -63,7 +63,7 @@
       "+test=recycle_under_selection+reset_alone +seed=14",
       "+test=retest_after_write_back+feedback_overrun+feedback_peak+recycle_feedback_contract +seed=15",
       "+test=reassign_recycling_slot+lengths +seed=16",
-      "+test=flag_merge+reset_sweep +seed=17",
+      "+test=flag_merge+reset_sweep+recycle_packet_rate +seed=17",
       "+test=units_drain+windows+small_mtu +seed=18",
       "+test=recycle_all_paths+random+recycle_drain_stop +seed=19",
       "+test=recycle_back_to_back+max_length +seed=20",
