@@ -1,11 +1,11 @@
--- Cycle model of the path-select pipeline of the final revision, with the
--- recycling marks, the drain test and the recycle writes. Inputs arrive
--- between clock edges and the rule "clock edge" runs one clk_core cycle.
--- Left out: cwnd and headroom (the maximum tree may pick any eligible path),
--- the offset values (the message model checks the new offset, this model
--- only the write port of QP context B), path enables (every path of a slot
--- is enabled), discards, the header and payload stages, the feedback rate
--- contract and counter wrap.
+-- Cycle model of the path-select pipeline of the final revision. Inputs
+-- arrive between clock edges and the rule "clock edge" runs one clk_core
+-- cycle. Left out: cwnd and headroom (the maximum tree may pick any eligible
+-- path), the offset values (the message model checks the new offset, this
+-- model only the write port of QP context B), the read of the test operands
+-- and the head's wait for them (a test uses the words stored at the start of
+-- its cycle), path enables (every path of a slot is enabled), discards, the
+-- header and payload stages, the feedback rate contract and counter wrap.
 
 const
   SEGMENTS: 3;
@@ -15,16 +15,24 @@ const
   ACCESSES: 1;
   PSN_START: 4;
 
-  -- cycles from a feedback write to its retest, 3 for the negative run
-  RETEST_DELAY: 4;
+  -- cycles from a passing test to its pending recycle, 2 for the negative run
+  RECYCLE_DELAY: 3;
 
   -- false for the negative runs, one rule broken in each
   MARK_BYPASS: true;
-  RETEST_BUBBLE: true;
-  RETEST_CANCEL: true;
-  FEEDBACK_YIELDS: true;
-  RETEST_CYCLE_ARMS: true;
-  ACCESS_WAITS: true;
+  IMMEDIATE_WAITS: true;
+  WRITE_BACK_CANCELS: true;
+  FAILED_TEST_CANCELS: true;
+  PENDING_ABSORBS_PASS: true;
+  DUE_RECYCLE_FIRST: true;
+  RESET_IN_FEEDBACK_WRITE: true;
+  FLAG_BEFORE_RECYCLE: true;
+  ACCESS_WAITS_PENDING: true;
+  ACCESS_WAITS_QUEUE: true;
+
+  -- false puts back a missing issue after a test whose recycle is pending,
+  -- which the issue check must catch
+  ISSUE_IGNORES_RECYCLING: true;
 
 type
   slot_t: scalarset(2);
@@ -35,7 +43,7 @@ type
   psn_t: 0..PSN_START+SEGMENTS;
   queue_index_t: 0..FEEDBACK_DEPTH-1;
   queue_count_t: 0..FEEDBACK_DEPTH;
-  retest_index_t: 0..3;
+  line_index_t: 0..2;
 
   word_t: record
     seq: seq_t;
@@ -89,11 +97,16 @@ type
     flag: boolean;
   end;
 
-  retest_t: record
+  recycle_t: record
     valid: boolean;
     slot: slot_t;
     path: path_t;
   end;
+
+  -- acked of a feedback word: the last value again, every packet written
+  -- back, or one unit below the last value (the field is absolute and the
+  -- last word wins)
+  acked_t: enum { A_REPEAT, A_ALL, A_LOWER };
 
   kind_t: enum { K_PSN_WRITE, K_LOW_WRITE, K_LOW_READ, K_HIGH_WRITE,
                  K_B_WRITE };
@@ -119,7 +132,6 @@ var
     units: units_t;
   end;
   issued_last_cycle: boolean;
-  armed_last_cycle: boolean;
 
   read_stage: read_stage_t;
   select_stage: select_stage_t;
@@ -132,9 +144,10 @@ var
   end;
   queue: array [queue_index_t] of entry_t;
   queue_count: queue_count_t;
+  flag_written: boolean;
 
-  -- retest[i] falls due i cycles after the next clock edge
-  retest: array [retest_index_t] of retest_t;
+  -- pending recycles, line[i] falls due i cycles after the next clock edge
+  line: array [line_index_t] of recycle_t;
 
   access: access_t;
 
@@ -178,23 +191,47 @@ begin
   undefine stage.low;
 end;
 
-procedure idle_retest(var entry: retest_t);
+procedure idle_recycle(var entry: recycle_t);
 begin
   entry.valid := false;
   undefine entry.slot;
   undefine entry.path;
 end;
 
-function any_armed(): boolean;
+function any_pending(): boolean;
 begin
-  return exists i: retest_index_t do retest[i].valid end;
+  return exists i: line_index_t do line[i].valid end;
 end;
 
-function armed_for(s: slot_t; p: path_t): boolean;
+function pending_for(s: slot_t; p: path_t): boolean;
 begin
-  return exists i: retest_index_t do
-    retest[i].valid & retest[i].slot = s & retest[i].path = p
+  return exists i: line_index_t do
+    line[i].valid & line[i].slot = s & line[i].path = p
   end;
+end;
+
+function pending_count(s: slot_t; p: path_t): 0..3;
+var count: 0..3;
+begin
+  count := 0;
+  for i: line_index_t do
+    if line[i].valid then
+      if line[i].slot = s & line[i].path = p then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function flag_inside(): boolean;
+begin
+  if feedback_in.valid then
+    if feedback_in.entry.flag then
+      return true;
+    end;
+  end;
+  return exists i: queue_index_t do i < queue_count & queue[i].flag end;
 end;
 
 -- a waiting segment is work once the issue decision has seen a free path
@@ -207,7 +244,7 @@ function pending(): boolean;
 begin
   return (waiting.valid & can_issue(waiting.slot)) | read_stage.valid
     | select_stage.valid | write_stage.valid | queue_count > 0
-    | access.valid | any_armed();
+    | access.valid | any_pending();
 end;
 
 -- a segment in cycles 1 to 3 that read the path unmarked may take it
@@ -231,26 +268,18 @@ begin
   return false;
 end;
 
--- new offset, sequence reset and mark cleared on a drained path
-procedure recycle(s: slot_t; p: path_t);
+-- the stored sequence of a path word that no segment is about to write
+function sequence_right(s: slot_t; p: path_t): boolean;
 begin
-  assert marks[s][p] "recycle of a path that is not marked";
-  assert !path_in_selection(s, p)
-    "ownership: sequence reset under a segment in selection";
-  assert bank[s][p].acked = expected[s][p].sent
-    "data: recycle before every packet on the path is acknowledged";
-  bank[s][p].seq := 0;
-  expected[s][p].seq := 0;
-  marks[s][p] := false;
-  if RETEST_CANCEL then
-    for i: retest_index_t do
-      if retest[i].valid then
-        if retest[i].slot = s & retest[i].path = p then
-          idle_retest(retest[i]);
-        end;
-      end;
+  if write_stage.valid then
+    if write_stage.slot = s & write_stage.path = p then
+      return true;
     end;
   end;
+  if RESET_IN_FEEDBACK_WRITE & pending_for(s, p) then
+    return bank[s][p].seq = 0;
+  end;
+  return bank[s][p].seq = expected[s][p].seq;
 end;
 
 startstate "after the clear"
@@ -273,7 +302,6 @@ begin
   undefine waiting.slot;
   undefine waiting.units;
   issued_last_cycle := false;
-  armed_last_cycle := false;
   idle_read(read_stage);
   idle_select(select_stage);
   idle_write(write_stage);
@@ -282,8 +310,9 @@ begin
   undefine feedback_in.entry;
   undefine queue;
   queue_count := 0;
-  for i: retest_index_t do
-    idle_retest(retest[i]);
+  flag_written := false;
+  for i: line_index_t do
+    idle_recycle(line[i]);
   end;
   access.valid := false;
   undefine access.kind;
@@ -308,18 +337,19 @@ ruleset s: slot_t; u: units_t do
   end;
 end;
 
--- acked either repeats the last value or acknowledges every packet written
--- back, so that a drain can complete
-ruleset s: slot_t; p: path_t; all: boolean; flag: boolean do
+ruleset s: slot_t; p: path_t; a: acked_t; flag: boolean do
   rule "feedback word"
     feedback_budget > 0 & !feedback_in.valid
+    & (a != A_LOWER | cc_acked[s][p] > 0)
   ==>
   begin
     feedback_in.valid := true;
     feedback_in.entry.slot := s;
     feedback_in.entry.path := p;
-    if all then
-      cc_acked[s][p] := bank[s][p].sent;
+    switch a
+    case A_ALL: cc_acked[s][p] := bank[s][p].sent;
+    case A_LOWER: cc_acked[s][p] := cc_acked[s][p] - 1;
+    case A_REPEAT:
     end;
     feedback_in.entry.acked := cc_acked[s][p];
     feedback_in.entry.flag := flag;
@@ -358,21 +388,26 @@ rule "clock edge"
   !select_stage.valid | !isundefined(select_stage.choice)
 ==>
 var bank_written: array [path_t] of boolean;
-var context_b_writers: 0..2;
+var context_b_writers: 0..3;
 var context_a_writers: 0..2;
 var writers: 0..4;
+var mark_clears: 0..3;
 var start_marks: array [slot_t] of marks_t;
 var marks_set: array [slot_t] of marks_t;
-var due: retest_t;
-var retest_cycle: boolean;
-var retest_recycles: boolean;
+var marks_cleared: array [slot_t] of marks_t;
+var allowed: boolean;
+var issue: boolean;
+var due: recycle_t;
+var due_recycles: boolean;
 var head: entry_t;
 var feedback_write: boolean;
-var feedback_tests: boolean;
-var feedback_recycles: boolean;
-var arm: boolean;
+var tests: boolean;
+var passes: boolean;
+var immediate: boolean;
+var defer: boolean;
+var reset_stands: boolean;
+var selection_busy: boolean;
 var access_acts: boolean;
-var issue: boolean;
 var psn: psn_t;
 var low: lows_t;
 var next_read: read_stage_t;
@@ -380,39 +415,31 @@ var next_select: select_stage_t;
 var next_write: write_stage_t;
 var found: boolean;
 var was_pending: boolean;
-var was_armed: boolean;
+var had_pending: boolean;
 begin
   was_pending := pending();
-  was_armed := any_armed();
+  had_pending := any_pending();
   start_marks := marks;
   for s: slot_t do
     for p: path_t do
       marks_set[s][p] := false;
+      marks_cleared[s][p] := false;
     end;
   end;
   undefine head;
 
-  -- issue decision, made last cycle with the marks it saw
-  issue := waiting.valid & !issued_last_cycle & !access.valid;
-  if issue then
-    issue := can_issue(waiting.slot);
+  -- issue decision, made last cycle from the table request and the marks
+  allowed := waiting.valid & !issued_last_cycle & !access.valid;
+  if allowed then
+    allowed := can_issue(waiting.slot);
   end;
-  if RETEST_BUBBLE & armed_last_cycle then
+  issue := allowed;
+  if !ISSUE_IGNORES_RECYCLING & line[RECYCLE_DELAY - 1].valid then
     issue := false;
   end;
+  assert issue = allowed "issue suppressed by recycling";
 
-  -- retest due in this cycle, against the words stored at its start
-  due := retest[0];
-  retest_cycle := due.valid;
-  retest_recycles := false;
-  if retest_cycle then
-    if marks[due.slot][due.path]
-       & bank[due.slot][due.path].acked = bank[due.slot][due.path].sent then
-      retest_recycles := true;
-    end;
-  end;
-
-  -- bank write ports: selection, retest, feedback, table access
+  -- bank write ports: selection, then feedback, then the table access
   for p: path_t do
     bank_written[p] := false;
   end;
@@ -423,51 +450,85 @@ begin
   if queue_count > 0 then
     head := queue[0];
     feedback_write := !bank_written[head.path];
-    if FEEDBACK_YIELDS & retest_cycle then
-      if due.path = head.path then
-        feedback_write := false;
-      end;
-    end;
     if feedback_write then
       bank_written[head.path] := true;
     end;
   end;
-  if retest_cycle then
-    bank_written[due.path] := true;
+
+  -- drain test against the sent stored at the start of the cycle
+  tests := false;
+  passes := false;
+  if feedback_write then
+    tests := head.flag | marks[head.slot][head.path];
+    passes := tests & head.acked = bank[head.slot][head.path].sent;
   end;
 
-  -- drain test at the feedback write, or a retest four cycles later
-  feedback_tests := false;
-  feedback_recycles := false;
-  arm := false;
-  if feedback_write then
-    if head.flag | marks[head.slot][head.path] then
-      if issue | read_stage.valid | select_stage.valid | write_stage.valid
-         | (RETEST_CYCLE_ARMS & retest_cycle) then
-        arm := true;
-      else
-        feedback_tests := true;
-        feedback_recycles := head.acked = bank[head.slot][head.path].sent;
+  -- cancels of pending recycles by a write-back or a failing test
+  reset_stands := false;
+  for i: line_index_t do
+    if line[i].valid then
+      if WRITE_BACK_CANCELS & write_stage.valid then
+        if write_stage.slot = line[i].slot & write_stage.path = line[i].path then
+          cover "pending recycle cancelled by a write-back" true;
+          idle_recycle(line[i]);
+        end;
+      end;
+    end;
+    if line[i].valid then
+      if FAILED_TEST_CANCELS & tests & !passes then
+        if head.slot = line[i].slot & head.path = line[i].path then
+          cover "pending recycle cancelled by a failing test" true;
+          idle_recycle(line[i]);
+          reset_stands := RESET_IN_FEEDBACK_WRITE;
+        end;
       end;
     end;
   end;
+  due := line[0];
+  due_recycles := due.valid;
 
-  -- a table access acts once every issued segment has written back and no
-  -- drain test is armed or made
+  -- a pass makes the recycle now with cycles 0 to 2 empty and no recycle
+  -- due, otherwise once those segments have written back
+  selection_busy := issue | read_stage.valid | select_stage.valid;
+  immediate := false;
+  defer := false;
+  if passes then
+    if PENDING_ABSORBS_PASS & pending_for(head.slot, head.path) then
+      cover "pass while a recycle of the path is pending" true;
+    elsif (IMMEDIATE_WAITS & selection_busy)
+          | (DUE_RECYCLE_FIRST & due_recycles) then
+      defer := true;
+      if due_recycles & !selection_busy then
+        cover "due recycle takes the cycle of an immediate one" true;
+      end;
+    else
+      immediate := true;
+    end;
+  end;
+
+  -- a table access acts once every issued segment has written back, no
+  -- recycle is pending and, after a flag, no feedback word is inside
   access_acts := false;
   if access.valid then
-    if !read_stage.valid & !select_stage.valid & !write_stage.valid
-       & (!ACCESS_WAITS | (!any_armed() & !feedback_tests)) then
-      switch access.kind
-      case K_PSN_WRITE, K_LOW_READ, K_B_WRITE:
-        access_acts := true;
+    if !read_stage.valid & !select_stage.valid & !write_stage.valid then
+      if ACCESS_WAITS_PENDING & had_pending then
+        cover "table access waits for a pending recycle" true;
+      elsif ACCESS_WAITS_QUEUE & (queue_count > 0 | feedback_in.valid)
+            & (flag_written | flag_inside()) then
+        cover "table access waits for the feedback queue" true;
       else
-        access_acts := !bank_written[access.path];
+        switch access.kind
+        case K_PSN_WRITE, K_LOW_READ, K_B_WRITE:
+          access_acts := true;
+        else
+          access_acts := !bank_written[access.path];
+        end;
       end;
     end;
   end;
 
-  -- one write per port and cycle; a recycle at a feedback write shares its word
+  -- one write per port and cycle; the sequence reset shares the feedback
+  -- write unless the negative run gives it to the recycle
   for p: path_t do
     writers := 0;
     if write_stage.valid then
@@ -480,7 +541,7 @@ begin
         writers := writers + 1;
       end;
     end;
-    if retest_recycles then
+    if !RESET_IN_FEEDBACK_WRITE & due_recycles then
       if due.path = p then
         writers := writers + 1;
       end;
@@ -495,10 +556,10 @@ begin
     assert writers <= 1 "ownership: two writers on one bank write port";
   end;
   context_b_writers := 0;
-  if retest_recycles then
+  if due_recycles then
     context_b_writers := context_b_writers + 1;
   end;
-  if feedback_recycles then
+  if immediate then
     context_b_writers := context_b_writers + 1;
   end;
   if access_acts & access.kind = K_B_WRITE then
@@ -568,6 +629,12 @@ begin
     end;
   end;
 
+  -- A failing test leaves the reset of the cancelled recycle's test in place.
+  -- A segment now in cycle 2 that takes the path still writes its own count.
+  if reset_stands then
+    expected[head.slot][head.path].seq := 0;
+  end;
+
   -- cycle 2, registered with psn + 1
   idle_write(next_write);
   if select_stage.valid then
@@ -583,6 +650,34 @@ begin
       := select_stage.next[select_stage.choice];
   end;
 
+  -- recycles of this cycle, checked against the state at its start
+  if due_recycles then
+    cover "pending recycle made" true;
+    found := marks[due.slot][due.path];
+    if feedback_write then
+      if head.flag & head.slot = due.slot & head.path = due.path then
+        cover "flagged write to the path in its recycle cycle" true;
+        found := true;
+      end;
+    end;
+    assert found "recycle of a path that is not marked";
+    assert !path_in_selection(due.slot, due.path)
+      "ownership: recycle under a segment in selection";
+    assert bank[due.slot][due.path].acked = expected[due.slot][due.path].sent
+      "data: recycle before every packet on the path is acknowledged";
+    marks_cleared[due.slot][due.path] := true;
+  end;
+  if immediate then
+    cover "recycle at its feedback write" true;
+    assert !path_in_selection(head.slot, head.path)
+           & !(issue & waiting.slot = head.slot
+               & !marks[head.slot][head.path])
+      "ownership: recycle under a segment in selection";
+    assert head.acked = expected[head.slot][head.path].sent
+      "data: recycle before every packet on the path is acknowledged";
+    marks_cleared[head.slot][head.path] := true;
+  end;
+
   -- cycle 3, write-back at the end of the cycle
   if write_stage.valid then
     bank[write_stage.slot][write_stage.path].seq := write_stage.low.seq;
@@ -590,20 +685,17 @@ begin
     context_a[write_stage.slot] := write_stage.psn;
   end;
 
-  -- retest, then the feedback write with its own drain test
-  if retest_recycles then
-    recycle(due.slot, due.path);
-  end;
+  -- feedback write, with the sequence reset of a passing test
   if feedback_write then
     bank[head.slot][head.path].acked := head.acked;
     assert head.acked <= bank[head.slot][head.path].sent
       "data: acked above sent";
     if head.flag then
-      marks[head.slot][head.path] := true;
       marks_set[head.slot][head.path] := true;
+      flag_written := true;
     end;
-    if feedback_recycles then
-      recycle(head.slot, head.path);
+    if passes & RESET_IN_FEEDBACK_WRITE then
+      bank[head.slot][head.path].seq := 0;
     end;
     for i: queue_index_t do
       if i + 1 < queue_count then
@@ -612,6 +704,19 @@ begin
     end;
     queue_count := queue_count - 1;
     undefine queue[queue_count];
+  end;
+  if !RESET_IN_FEEDBACK_WRITE & due_recycles then
+    bank[due.slot][due.path].seq := 0;
+  end;
+  if !RESET_IN_FEEDBACK_WRITE & immediate then
+    bank[head.slot][head.path].seq := 0;
+  end;
+  for s: slot_t do
+    for p: path_t do
+      if marks_cleared[s][p] then
+        expected[s][p].seq := 0;
+      end;
+    end;
   end;
 
   if access_acts then
@@ -622,17 +727,17 @@ begin
     case K_LOW_WRITE:
       bank[access.slot][access.path].seq := 0;
       expected[access.slot][access.path].seq := 0;
-      marks[access.slot][access.path] := false;
+      marks_cleared[access.slot][access.path] := true;
     case K_LOW_READ:
+      assert !pending_for(access.slot, access.path)
+        "data: table read while a recycle of the path is pending";
       assert bank[access.slot][access.path].seq
              = expected[access.slot][access.path].seq
              & bank[access.slot][access.path].sent
              = expected[access.slot][access.path].sent
         "data: table read returns a word that a segment still changes";
-      assert !armed_for(access.slot, access.path)
-        "data: table read between a mark and its drain test";
     case K_HIGH_WRITE:
-      marks[access.slot][access.path] := false;
+      marks_cleared[access.slot][access.path] := true;
     case K_B_WRITE:
     end;
     access.valid := false;
@@ -641,25 +746,53 @@ begin
     undefine access.path;
   end;
 
-  -- a cycle with work waiting must move some of it
-  assert !was_pending | issue | read_stage.valid | select_stage.valid
-         | write_stage.valid | feedback_write | access_acts | was_armed
-    "deadlock: nothing moves while work is waiting";
-
-  -- retest line
-  for i: retest_index_t do
-    if i < 3 then
-      retest[i] := retest[i + 1];
-    else
-      idle_retest(retest[i]);
+  -- mark table: one set and one clear in a cycle; the set of a flagged
+  -- write counts as made before a recycle of its path
+  mark_clears := 0;
+  for s: slot_t do
+    for p: path_t do
+      if marks_cleared[s][p] then
+        mark_clears := mark_clears + 1;
+      end;
+      if marks_set[s][p] & !marks_cleared[s][p] then
+        marks[s][p] := true;
+      end;
+      if marks_cleared[s][p] then
+        if FLAG_BEFORE_RECYCLE | !marks_set[s][p] then
+          marks[s][p] := false;
+        else
+          marks[s][p] := true;
+        end;
+      end;
     end;
   end;
-  if arm then
-    retest[RETEST_DELAY - 1].valid := true;
-    retest[RETEST_DELAY - 1].slot := head.slot;
-    retest[RETEST_DELAY - 1].path := head.path;
+  assert mark_clears <= 1 "ownership: two clears of the mark table in one cycle";
+  if mark_clears = 1 then
+    if exists s: slot_t do exists p: path_t do
+         marks_set[s][p] & !marks_cleared[s][p] end end then
+      cover "mark set and mark cleared on different paths in one cycle" true;
+    end;
   end;
-  armed_last_cycle := arm;
+
+  -- a cycle with work waiting must move some of it
+  assert !was_pending | issue | read_stage.valid | select_stage.valid
+         | write_stage.valid | feedback_write | access_acts | had_pending
+         | feedback_in.valid
+    "deadlock: nothing moves while work is waiting";
+
+  -- pending line
+  for i: line_index_t do
+    if i < 2 then
+      line[i] := line[i + 1];
+    else
+      idle_recycle(line[i]);
+    end;
+  end;
+  if defer then
+    line[RECYCLE_DELAY - 1].valid := true;
+    line[RECYCLE_DELAY - 1].slot := head.slot;
+    line[RECYCLE_DELAY - 1].path := head.path;
+  end;
 
   -- the next issue decision sees the marks set in this cycle, but a mark
   -- cleared in this cycle only one cycle later
@@ -707,6 +840,31 @@ begin
     feedback_in.valid := false;
     undefine feedback_in.entry;
   end;
+
+  -- words as left by this cycle's writes; inputs change neither
+  for s: slot_t do
+    for p: path_t do
+      assert pending_count(s, p) <= 1 "two recycles pending for one path";
+      assert sequence_right(s, p) "data: sequence wrong after a write";
+      if marks[s][p] & bank[s][p].acked = bank[s][p].sent then
+        assert pending_for(s, p) "a drained marked path has no recycle pending";
+      end;
+    end;
+  end;
+
+  -- scenarios that the run must reach
+  cover "forwarding three cycles after a segment of the slot"
+    read_stage.valid & hold_stage.valid & read_stage.slot = hold_stage.slot;
+  cover "segment waits with every path of its slot marked"
+    waiting.valid & forall p: path_t do marks[waiting.slot][p] end;
+  cover "recycle pending with a segment on the path in selection"
+    exists i: line_index_t do
+      line[i].valid & path_in_selection(line[i].slot, line[i].path)
+    end;
+  cover "two recycles pending"
+    exists i: line_index_t do exists j: line_index_t do
+      i < j & line[i].valid & line[j].valid
+    end end;
 end;
 
 -- checks
@@ -715,39 +873,3 @@ invariant "issue at most every other cycle"
   !(read_stage.valid & select_stage.valid)
   & !(select_stage.valid & write_stage.valid)
   & !(write_stage.valid & hold_stage.valid);
-
-invariant "a drained marked path has a retest armed"
-  forall s: slot_t do forall p: path_t do
-    (marks[s][p] & bank[s][p].acked = bank[s][p].sent) -> armed_for(s, p)
-  end end;
-
--- scenarios that the run must reach
-
-cover "forwarding three cycles after a segment of the slot"
-  read_stage.valid & hold_stage.valid & read_stage.slot = hold_stage.slot;
-
-cover "segment waits with every path of its slot marked"
-  waiting.valid & forall p: path_t do marks[waiting.slot][p] end;
-
-cover "retest armed with a segment on the path in selection"
-  exists i: retest_index_t do
-    retest[i].valid & path_in_selection(retest[i].slot, retest[i].path)
-  end;
-
-cover "retest recycles a path"
-  retest[0].valid & marks[retest[0].slot][retest[0].path]
-  & bank[retest[0].slot][retest[0].path].acked
-    = bank[retest[0].slot][retest[0].path].sent;
-
-cover "path recycled at its feedback write"
-  queue_count > 0 & !read_stage.valid & !select_stage.valid
-  & !write_stage.valid & !retest[0].valid
-  & (queue[0].flag | marks[queue[0].slot][queue[0].path])
-  & queue[0].acked = bank[queue[0].slot][queue[0].path].sent;
-
-cover "table access waits for a retest"
-  access.valid & !read_stage.valid & !select_stage.valid
-  & !write_stage.valid & exists i: retest_index_t do retest[i].valid end;
-
-cover "feedback head waits for a retest of its bank"
-  queue_count > 0 & retest[0].valid & retest[0].path = queue[0].path;

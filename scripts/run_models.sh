@@ -103,25 +103,35 @@ run pipeline_no_forward_three rqpg_pipeline.m off 1 \
 run pipeline_resume_early rqpg_pipeline.m off 1 \
     "psn misses an earlier segment of the slot" RESUME_EARLY=true
 
-# final revision's pipeline, then with each stall or bypass of recycling left out
+# final revision's pipeline, then with each rule of recycling broken
 run pipeline_final rqpg_pipeline_final.m off $threads pass
 run pipeline_final_three_words rqpg_pipeline_final.m off $threads pass \
     FEEDBACK_WORDS=3 SEGMENTS=2
 run pipeline_no_mark_bypass rqpg_pipeline_final.m off 1 \
     "segment takes a path marked before its cycle 0" MARK_BYPASS=false
-run pipeline_no_retest_bubble rqpg_pipeline_final.m off 1 \
-    "two writers on one bank write port" RETEST_BUBBLE=false
-run pipeline_retest_early rqpg_pipeline_final.m off 1 \
-    "two writers on one bank write port" RETEST_DELAY=3
-run pipeline_feedback_in_retest rqpg_pipeline_final.m off 1 \
-    "two writers on one bank write port" FEEDBACK_YIELDS=false
-run pipeline_test_in_retest rqpg_pipeline_final.m off 1 \
-    "two writers on the context B write port" RETEST_CYCLE_ARMS=false
+run pipeline_recycle_early rqpg_pipeline_final.m off 1 \
+    "recycle under a segment in selection" RECYCLE_DELAY=2
+run pipeline_immediate_in_selection rqpg_pipeline_final.m off 1 \
+    "recycle under a segment in selection" IMMEDIATE_WAITS=false
+run pipeline_no_write_back_cancel rqpg_pipeline_final.m off 1 \
+    "sequence wrong after a write" WRITE_BACK_CANCELS=false
+run pipeline_no_failed_test_cancel rqpg_pipeline_final.m off 1 \
+    "recycle before every packet on the path is acknowledged" \
+    FAILED_TEST_CANCELS=false SEGMENTS=2
+run pipeline_second_pending rqpg_pipeline_final.m off 1 \
+    "two recycles pending for one path" PENDING_ABSORBS_PASS=false
+run pipeline_two_recycles rqpg_pipeline_final.m off 1 \
+    "two writers on the context B write port" DUE_RECYCLE_FIRST=false
+run pipeline_reset_at_recycle rqpg_pipeline_final.m off 1 \
+    "two writers on one bank write port" RESET_IN_FEEDBACK_WRITE=false
+run pipeline_flag_after_recycle rqpg_pipeline_final.m off 1 \
+    "a drained marked path has no recycle pending" FLAG_BEFORE_RECYCLE=false
+run pipeline_access_while_pending rqpg_pipeline_final.m off 1 \
+    "two clears of the mark table in one cycle" ACCESS_WAITS_PENDING=false
 run pipeline_access_during_test rqpg_pipeline_final.m off 1 \
-    "two writers on the context B write port" ACCESS_WAITS=false
-run pipeline_no_retest_cancel rqpg_pipeline_final.m off 1 \
-    "sequence reset under a segment in selection" RETEST_CANCEL=false \
-    FEEDBACK_WORDS=3 SEGMENTS=2
+    "two clears of the mark table in one cycle" ACCESS_WAITS_QUEUE=false
+run pipeline_issue_gap rqpg_pipeline_final.m off 1 \
+    "issue suppressed by recycling" ISSUE_IGNORES_RECYCLING=false
 
 if [ "$failures" -ne 0 ]; then
     echo "run_models: $failures run(s) failed"
