@@ -21,9 +21,10 @@ const
   -- 0 base revision, 1 final revision with path recycling
   REVISION: 1;
 
-  -- 0 none, 3 register writes keep the mark, 4 drain tested with segments
-  -- still in selection, 5 new offset may equal the old one, 6 merged feedback
-  -- words keep only the last flag, 7 acked counted in bytes rounded down
+  -- 0 none, 3 register writes keep the mark, 4 recycle at the test with
+  -- segments still in selection, 5 new offset may equal the old one, 6 merged
+  -- feedback words keep only the last flag, 7 acked counted in bytes rounded
+  -- down
   FAULT: 0;
 
 type
@@ -107,9 +108,9 @@ var
   issue_count: issue_count_t;
   feedback_queue: array [slot_t] of array [path_t] of feedback_entry_t;
 
-  -- drain test held back for the segments issued before it
-  retest: array [slot_t] of array [path_t] of boolean;
-  retest_wait: array [slot_t] of array [path_t] of issue_count_t;
+  -- recycle of a passing test, held back for the segments issued before it
+  pending: array [slot_t] of array [path_t] of boolean;
+  pending_wait: array [slot_t] of array [path_t] of issue_count_t;
 
   request: request_t;
   host: host_t;
@@ -194,6 +195,11 @@ begin
   return exists p: path_t do eligible(s, p) end;
 end;
 
+function any_pending(): boolean;
+begin
+  return exists s: slot_t do exists p: path_t do pending[s][p] end end;
+end;
+
 function drained(s: slot_t; p: path_t): boolean;
 begin
   return mark[s][p] & bank[s][p].acked = bank[s][p].sent;
@@ -273,7 +279,7 @@ begin
     & issue_count = 0 & !request.valid & host = H_FREE & host_budget = 0
     & peer != P_LOST
     & (forall s: slot_t do forall p: path_t do
-         !feedback_queue[s][p].valid & !mark[s][p] & !retest[s][p]
+         !feedback_queue[s][p].valid & !mark[s][p] & !pending[s][p]
          & outstanding[s][p][1] + outstanding[s][p][MAX_UNITS] = 0
        end end);
 end;
@@ -337,8 +343,8 @@ begin
       feedback_queue[s][p].valid := false;
       undefine feedback_queue[s][p].acked;
       undefine feedback_queue[s][p].flag;
-      retest[s][p] := false;
-      undefine retest_wait[s][p];
+      pending[s][p] := false;
+      undefine pending_wait[s][p];
       for u: units_t do
         outstanding[s][p][u] := 0;
       end;
@@ -489,11 +495,19 @@ begin
   issue_count := issue_count - 1;
   undefine issued[issue_count];
 
+  -- a write-back of the path cancels its pending recycle and restores the
+  -- sequence, which this model resets only with the recycle
+  cover "pending recycle cancelled by a write-back"
+    REVISION = 0 | pending[s][p];
+  if pending[s][p] then
+    pending[s][p] := false;
+    undefine pending_wait[s][p];
+  end;
   for t: slot_t do
     for q: path_t do
-      if retest[t][q] then
-        if retest_wait[t][q] > 0 then
-          retest_wait[t][q] := retest_wait[t][q] - 1;
+      if pending[t][q] then
+        if pending_wait[t][q] > 0 then
+          pending_wait[t][q] := pending_wait[t][q] - 1;
         end;
       end;
     end;
@@ -542,16 +556,20 @@ ruleset s: slot_t; p: path_t do
     assert mark[s][p] | !flag_seen[s][p] "data: congestion flag lost";
     flag_seen[s][p] := false;
 
-    -- a segment issued before the mark may still take the path, so the
-    -- drain is tested once every segment now in selection has written back
+    -- A segment issued before the mark may still take the path, so a
+    -- passing test recycles once every segment now in selection has
+    -- written back. A failing test cancels a pending recycle.
     if mark[s][p] then
-      if issue_count = 0 | FAULT = 4 then
-        if drained(s, p) then
+      if !drained(s, p) then
+        pending[s][p] := false;
+        undefine pending_wait[s][p];
+      elsif !pending[s][p] then
+        if issue_count = 0 | FAULT = 4 then
           recycle(s, p, written);
+        else
+          pending[s][p] := true;
+          pending_wait[s][p] := issue_count;
         end;
-      else
-        retest[s][p] := true;
-        retest_wait[s][p] := issue_count;
       end;
     end;
 
@@ -560,17 +578,15 @@ ruleset s: slot_t; p: path_t do
     undefine feedback_queue[s][p].flag;
   end;
 
-  rule "drain retested"
-    retest[s][p] & retest_wait[s][p] = 0
+  rule "pending recycle"
+    pending[s][p] & pending_wait[s][p] = 0
   ==>
   var written: mask_t;
   begin
     clear_mask(written);
-    if drained(s, p) then
-      recycle(s, p, written);
-    end;
-    retest[s][p] := false;
-    undefine retest_wait[s][p];
+    recycle(s, p, written);
+    pending[s][p] := false;
+    undefine pending_wait[s][p];
   end;
 end;
 
@@ -634,9 +650,10 @@ begin
 end;
 
 -- table access: issue has stopped, act once every issued segment is back
+-- and no recycle is pending
 
 rule "table access"
-  request.valid & !clearing & issue_count = 0
+  request.valid & !clearing & issue_count = 0 & !any_pending()
 ==>
 var written: mask_t;
 var s: slot_t;
@@ -722,7 +739,7 @@ invariant "every recycling path is draining"
     forall s: slot_t do forall p: path_t do
       mark[s][p] ->
         outstanding[s][p][1] + outstanding[s][p][MAX_UNITS] > 0
-        | feedback_queue[s][p].valid | retest[s][p] | path_in_selection(s, p)
+        | feedback_queue[s][p].valid | pending[s][p] | path_in_selection(s, p)
         | (peer = P_LOST & s = REASSIGN_SLOT)
     end end;
 
@@ -738,8 +755,8 @@ cover "another slot waits behind a drain"
   | (intake_count = 2 & !clearing & any_enabled(intake[0].slot)
      & !any_eligible(intake[0].slot) & intake[1].slot != intake[0].slot);
 
-cover "drain test held for a segment in selection"
-  REVISION = 0 | exists s: slot_t do exists p: path_t do retest[s][p] end end;
+cover "recycle pending for a segment in selection"
+  REVISION = 0 | any_pending();
 
 cover "path recycled"
   REVISION = 0
