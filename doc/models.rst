@@ -5,7 +5,7 @@ Every packet of a QP slot reads the slot's next PSN in QP context A and the slot
 Feedback words, table accesses through the register port and the clear write the same words, and in the final revision path recycling adds a third writer.
 Two Murphi models check these rules before the RTL is written.
 The message model (model/rqpg_messages.m) holds the units as processes that exchange segments, feedback words, table accesses and clear writes, in any interleaving.
-The pipeline model (model/rqpg_pipeline.m) runs the path-select pipeline cycle by cycle against its tables, and a second file (model/rqpg_pipeline_final.m) adds the marks, the drain tests and the recycle writes of the final revision, so that the base model and its results stay as they are.
+The pipeline model (model/rqpg_pipeline.m) runs the path-select pipeline cycle by cycle against its tables, and a second file (model/rqpg_pipeline_final.m) adds the marks, the drain tests and the pending and immediate recycles of the final revision, so that the base model and its results stay as they are.
 
 Both are checked with Rumur 2025.02.02 (Debian package rumur).
 scripts/run_models.sh generates each verifier, compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it with two threads, writing every file into build/model/.
@@ -19,6 +19,11 @@ The model holds the WQE intake, path selection as one issue step and one write-b
 A segment carries its slot, its length in path units, its PSN, its chosen path, the path's new sequence and sent, and the entropy offset it was issued with.
 A feedback word carries acked and, in the final revision, one flag that stands for congested or timed out, since both have the same effect.
 cwnd is written as a field but holds no value, because a segment may take any eligible path, which covers every window state.
+
+In the final revision every feedback write to a marked path tests acked against the stored sent.
+A pass with no segment in selection recycles the path at once, and otherwise the recycle is pending until every segment then in selection has written back.
+A write-back of the path cancels it, and so does a later test that fails. A pass while it is pending adds nothing.
+The model resets the sequence with the recycle, because a write-back that cancels the recycle writes the segment's own sequence over the reset of the test.
 
 ======================  =====  ==================================================================
 constant                value  meaning
@@ -34,7 +39,7 @@ REVISION                0, 1   base revision, final revision
 ======================  =====  ==================================================================
 
 The host program writes QP context B of slot 0 and then of slot 1, makes one more access (a PSN write of slot 0 or a read of a path word of slot 0), and reassigns slot 1 after its peer is lost by writing the high half and then the low half of path 0's word.
-The first request may arrive during the clear.
+The first request may arrive during the clear, and a request waits while a recycle is pending.
 Before the clear every table word is undefined, so any read of a word that the clear has not written is an error.
 
 A message that its receiver does not expect is an error.
@@ -44,9 +49,9 @@ It checks these properties:
 * ownership: every writer stays within its mask (selection sequence and sent, feedback acked and cwnd, recycling the sequence, the register port one half word), no field has two writers in one cycle, and no writer other than selection writes the sequence or sent of a path that a segment in selection has taken;
 * data: each packet's PSN is one above the last PSN of its slot or the value written through the register port, the path sequence counts the packets on the path since its last reset, a register read returns a word that no segment in selection still changes, acked never exceeds sent, and every drained path has acked equal to sent;
 * order: WQEs are issued or discarded in the order accepted, and a packet's offset is still its path's offset when it is written back;
-* deadlock: every run is finite, so a state in which no rule is enabled and work is left is reported, and every recycling path must have packets outstanding, a feedback word queued, a drain test pending or a segment in selection on it.
+* deadlock: every run is finite, so a state in which no rule is enabled and work is left is reported, and every recycling path must have packets outstanding, a feedback word queued, a recycle pending or a segment in selection on it.
 
-Cover statements make the final-revision run reach a segment waiting for a drain with a segment of the other slot behind it, a drain test held for a segment in selection, a recycled path and the reassignment of a recycling path, and both runs reach two segments of one slot in selection and a table access waiting for a segment.
+Cover statements make the final-revision run reach a segment waiting for a drain with a segment of the other slot behind it, a recycle pending for a segment in selection, a pending recycle cancelled by a write-back, a recycled path and the reassignment of a recycling path, and both runs reach two segments of one slot in selection and a table access waiting for a segment.
 
 The model leaves out WQEs of more than one packet, counter wrap, window sizes and headroom, feedback queue overflow, the register bridge, and the fields that packets never write (destination QP, entropy base, MTU code, partition key).
 It takes the forwarding in the pipeline as correct, which the pipeline model checks.
@@ -94,22 +99,29 @@ Final revision
 ~~~~~~~~~~~~~~
 
 The final revision's pipeline model follows :doc:`spec`, Final revision.
-It holds the sequence, sent and acked of every path word, the marks and a line of four retests, and each feedback word carries a flag and an acked value.
-The acked value either repeats the last one sent for its word or acknowledges every packet written back on the path, so that every drain can complete. Every path of a slot is enabled.
+It holds the sequence, sent and acked of every path word, the marks, a line of three pending recycles and whether a flagged word has been written, and each feedback word carries a flag and an acked value.
+The acked value repeats the last one sent for its word, acknowledges every packet written back on the path, or is one unit below the last one, which the contract allows because the field is absolute and the last word wins.
+The first gives words that only take write cycles, the second lets every drain complete, and the third makes a test fail after one that passed.
+Every path of a slot is enabled.
 The maximum tree picks any path that the segment read unmarked, or any path when it read every path marked, as the RTL's comparison does.
 
 ===============  ==============================================================================================
 step             work in the model, in addition to the base model
 ===============  ==============================================================================================
 issue decision   a waiting segment is issued only when the decision of the previous cycle saw an unmarked path of
-                 its slot (the stored marks and the marks that the feedback write of that cycle sets), and never in
-                 the cycle after a retest was armed
+                 its slot (the stored marks and the marks that the feedback write of that cycle sets). Nothing
+                 else of recycling enters the decision
 cycle 0          the slot's marks are read with the words
-cycle 1          the sequence is checked only on the paths read unmarked, since a marked path may be recycled
-                 under the segment without effect on it
-feedback write   drain test against the stored sent, or a retest armed four cycles ahead, and the recycle
-retest           compared with the stored words in its cycle, and the recycle. The feedback head for its bank waits
-table access     waits while a retest is armed and in a cycle in which a feedback write makes a drain test
+cycle 1          the sequence is checked only on the paths read unmarked
+cycle 3          a write-back cancels a pending recycle of its path word
+feedback write   a flagged word or a write to a marked path tests acked against the sent stored at the start of the
+                 cycle. A pass resets the sequence in the same write and recycles at once when cycles 0 to 2 are
+                 empty and no pending recycle falls due, and otherwise goes pending. A pass while a recycle of the
+                 path is pending adds nothing, and a failing test cancels it
+pending recycle  made 3 cycles after its test, with no bank write
+marks            a flagged write sets its mark before a recycle in the same cycle clears it
+table access     waits while a recycle is pending and, once a flagged word has been written or is inside, while
+                 the feedback queue or its input register holds a word
 ===============  ==============================================================================================
 
 ================  =====  ==================================================================================
@@ -117,54 +129,75 @@ constant          value  meaning
 ================  =====  ==================================================================================
 slots             2      QP slots (a scalarset)
 paths             2      path banks (a scalarset), both enabled in every slot
-SEGMENTS          3      segments in a run, of 1 or 2 path units (2 in pipeline_final_three_words)
+SEGMENTS          3      segments in a run, of 1 or 2 path units (2 in pipeline_final_three_words and
+                         pipeline_no_failed_test_cancel)
 FEEDBACK_WORDS    2      feedback words in a run (3 in pipeline_final_three_words)
 FEEDBACK_DEPTH    2      feedback queue entries
 ACCESSES          1      table access in a run (PSN write, path word low write or read, high write, QP context
                          B write)
-RETEST_DELAY      4      cycles from a feedback write to its retest
+RECYCLE_DELAY     3      cycles from a passing test to its pending recycle
 ================  =====  ==================================================================================
 
-Six more constants, all true as written, each remove one stall or bypass for a negative run: MARK_BYPASS, RETEST_BUBBLE, RETEST_CANCEL, FEEDBACK_YIELDS, RETEST_CYCLE_ARMS and ACCESS_WAITS.
+Ten more constants, all true as written, each remove one rule for a negative run: MARK_BYPASS, IMMEDIATE_WAITS, WRITE_BACK_CANCELS, FAILED_TEST_CANCELS, PENDING_ABSORBS_PASS, DUE_RECYCLE_FIRST, RESET_IN_FEEDBACK_WRITE, FLAG_BEFORE_RECYCLE, ACCESS_WAITS_PENDING and ACCESS_WAITS_QUEUE.
+ISSUE_IGNORES_RECYCLING, also true as written, works the other way. When false, it puts back the earlier revision's missing issue in the cycle after a test whose recycle went pending, to show that the issue check catches a stall of that kind.
 
-Besides the checks of the base model, it checks that no segment takes a path that was marked before its cycle 0, that a recycle is made only on a marked path whose acked equals the sent of every segment selected so far and while no segment of the slot that read the path unmarked is in cycles 1 to 3, that QP context B has at most one writer in a cycle, that a table read never falls between a mark and its retest, and that every marked path whose acked equals its sent has a retest armed.
+Besides the checks of the base model, it checks the following:
+
+* no segment takes a path that was marked before its cycle 0;
+* a recycle is made only on a marked path whose acked equals the sent of every segment selected so far, and while no segment of the slot that read the path unmarked is in cycles 0 to 3;
+* at most one recycle is pending for a path;
+* QP context B has at most one writer in a cycle, each path bank at most one write (the sequence reset is part of the feedback write), and the mark table at most one clear;
+* a table read never falls on a path word whose recycle is pending;
+* after every cycle the stored sequence of each path word that no segment is about to write is zero while its recycle is pending, and otherwise the count of the segments that took the path since its last recycle or register write;
+* every marked path whose acked equals its sent has a recycle pending;
+* the issue decision is the base revision's, less the slots whose paths are all marked, so recycling never takes an issue cycle.
+
 A waiting segment counts as work for the deadlock check only once the issue decision has seen a free path of its slot, because a slot whose paths are all marked waits for the congestion-control block.
-Cover statements make the run reach a segment waiting with every path of its slot marked, a retest armed with a segment on the path in selection, a recycle by a retest and one at a feedback write, a table access waiting for a retest and a feedback head waiting for a retest of its bank.
-Three feedback words are needed for a path to be recycled and marked again within one retest's four cycles, so pipeline_final_three_words runs with three words and two segments.
+A pending recycle that a failing test cancels leaves the sequence at zero, because the specification restores the sequence only through a write-back, and the model counts that zero as the path's sequence.
+Cover statements make the run reach a segment waiting with every path of its slot marked, a recycle at its feedback write, a pending recycle with a segment on the path in selection, a pending recycle made, one cancelled by a write-back and one by a failing test, a pass while a recycle of the path is pending, two recycles pending, a due recycle that defers a pass, a flagged write to a path in its recycle cycle, a mark set and another cleared in one cycle, and a table access waiting for a pending recycle and for the feedback queue.
 
-The model leaves out cwnd and headroom, the offset values (the message model checks the new offset, and this model the write port of QP context B), path enables and discards, the header and payload stages, the feedback rate contract and so the queue bound with retests (derived in :doc:`spec`, Final revision), counter wrap, and the way the RTL obtains the stored words for a drain test. The test uses the words as stored at the start of its cycle, and the reads and forwarding that give them are checked only by the bench.
+The model leaves out cwnd and headroom, the offset values (the message model checks the new offset, and this model the write port of QP context B), path enables and discards, the header and payload stages, the feedback rate contract and so the queue bound, and counter wrap.
+It also leaves out the read of the test operands. The test uses the sent stored at the start of its cycle, and the feedback head writes in any cycle in which its bank is free, without the wait of up to one cycle for its operands. The read ahead, its update from the write-back register and from the recycle, the kept copy and the head's wait are checked only by the bench.
 
 Results
 -------
 
-Times are wall-clock times of one run of the script on the development machine (15 cores, shared with other work), with two threads for the full runs. Earlier runs took 105 s and 122 s for messages_final.
-A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_retest_early and pipeline_no_retest_bubble that is the recycle meeting a write-back on the bank's write port, one step before the write-back would overwrite the reset sequence.
+Times are wall-clock times of one run of scripts/run_models.sh (``make model``) on the development machine (15 cores, shared with other work at a load of about 6), with two threads for the full runs.
+At the same load the earlier final pipeline model (20,598,477 states) took 176 s, against the 131 s recorded for it.
+A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_access_while_pending and pipeline_access_during_test that is a register write of a path word beside a recycle, which clears two marks in one cycle.
 
-============================  ================================================  ==========  ======  ==============================================
-run                           change from the model as written                  states      time    result
-============================  ================================================  ==========  ======  ==============================================
-messages_base                 REVISION = 0                                      658,920     5 s     no error
-messages_final                none                                              10,277,901  90 s    no error
-messages_mark_kept            a register write keeps the recycling mark         296,778     3 s     recycling path that is not draining
-messages_early_drain          drain tested with segments in selection           1,350       0 s     sequence written under a segment in selection
-messages_old_offset           new offset excludes only the other paths          503         0 s     recycled offset equals the old one
-messages_flag_merge           merged feedback words keep only the last flag     5,364       0 s     congestion flag lost
-messages_byte_units           acked counted in bytes rounded down               3,803       1 s     recycling path that is not draining
-pipeline                      none                                              925,528     3 s     no error
-pipeline_no_forward_three     no forwarding from the hold register              14,210      0 s     PSN misses an earlier segment of the slot
-pipeline_resume_early         issue resumes in the cycle of the table write     235         0 s     PSN misses an earlier segment of the slot
-pipeline_final                none (final revision's file)                      20,598,477  131 s   no error
-pipeline_final_three_words    FEEDBACK_WORDS = 3, SEGMENTS = 2                  15,465,576  106 s   no error
-pipeline_no_mark_bypass       issue decision without the mark of its cycle      4,933,992   46 s    segment takes a path marked before its cycle 0
-pipeline_no_retest_bubble     issue in the cycle after a retest is armed        729,331     6 s     recycle and write-back meet on a bank port
-pipeline_retest_early         retest three cycles after the feedback write      98,333      1 s     recycle and write-back meet on a bank port
-pipeline_feedback_in_retest   feedback head writes in the retest's cycle        255,377     3 s     recycle and feedback meet on a bank port
-pipeline_test_in_retest       drain test at a feedback write in a retest cycle  255,389     2 s     two recycles meet on QP context B
-pipeline_access_during_test   table access while a drain test is armed or made  1,426       0 s     table write and recycle meet on QP context B
-pipeline_no_retest_cancel     recycle leaves its path's retests armed, 3 words  6,248,252   66 s    sequence reset under a segment in selection
-============================  ================================================  ==========  ======  ==============================================
+===============================  ================================================  ==========  ======  ==============================================
+run                              change from the model as written                  states      time    result
+===============================  ================================================  ==========  ======  ==============================================
+messages_base                    REVISION = 0                                      658,920     6 s     no error
+messages_final                   none                                              8,149,855   89 s    no error
+messages_mark_kept               a register write keeps the recycling mark         285,713     4 s     recycling path that is not draining
+messages_early_drain             recycle at the test with segments in selection    1,350       0 s     sequence written under a segment in selection
+messages_old_offset              new offset excludes only the other paths          503         0 s     recycled offset equals the old one
+messages_flag_merge              merged feedback words keep only the last flag     5,356       0 s     congestion flag lost
+messages_byte_units              acked counted in bytes rounded down               3,799       0 s     recycling path that is not draining
+pipeline                         none                                              925,528     4 s     no error
+pipeline_no_forward_three        no forwarding from the hold register              14,210      0 s     PSN misses an earlier segment of the slot
+pipeline_resume_early            issue resumes in the cycle of the table write     235         0 s     PSN misses an earlier segment of the slot
+pipeline_final                   none (final revision's file)                      18,546,447  185 s   no error
+pipeline_final_three_words       FEEDBACK_WORDS = 3, SEGMENTS = 2                  12,391,827  125 s   no error
+pipeline_no_mark_bypass          issue decision without the mark of its cycle      1,589,550   16 s    segment takes a path marked before its cycle 0
+pipeline_recycle_early           pending recycle in f + 2                          45,136      0 s     recycle under a segment in selection
+pipeline_immediate_in_selection  recycle in f with a segment in cycles 0 to 2      399         0 s     recycle under a segment in selection
+pipeline_no_write_back_cancel    a write-back leaves the pending recycle           23,550      0 s     sequence wrong after a write
+pipeline_no_failed_test_cancel   a failing test leaves the pending recycle,        1,550,292   29 s    recycle before every packet on the path is
+                                 SEGMENTS = 2                                                          acknowledged
+pipeline_second_pending          a pass while a recycle is pending arms another    18,492      0 s     two recycles pending for one path
+pipeline_two_recycles            a pass recycles at once beside a due recycle      119,538     1 s     two recycles meet on QP context B
+pipeline_reset_at_recycle        the recycle writes the sequence reset itself      102,204     2 s     two writers on one bank write port
+pipeline_flag_after_recycle      a flag written in a recycle cycle keeps its mark  316         0 s     drained marked path with no recycle pending
+pipeline_access_while_pending    table access while a recycle is pending           119,025     1 s     two clears of the mark table in one cycle
+pipeline_access_during_test      table access while a feedback word is inside      1,423       0 s     two clears of the mark table in one cycle
+pipeline_issue_gap               no issue in the cycle after a recycle goes        21,989      1 s     issue suppressed by recycling
+                                 pending
+===============================  ================================================  ==========  ======  ==============================================
 
-The whole script took 8 minutes 40 s with a peak of 1.7 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words, and generating and compiling the nineteen verifiers about 57 s.
+The whole script took 9 minutes 25 s with a peak of 1.6 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words.
 
 Rules settled by the models
 ---------------------------
@@ -205,26 +238,30 @@ A feedback word with congested or timed out set marks its path recycling when it
 A marked path is not eligible. A segment reads the marks in cycle 0 as stored at its start, so the mark of a feedback write in cycle f is seen from f + 1.
 The issue decision adds the mark that the feedback write of its own cycle sets. Without this bypass (pipeline_no_mark_bypass), a segment issued in the cycle after the last free path of its slot was marked reads every path marked, and the fallback of the comparison gives it a marked path.
 
-The drain test compares acked with sent on a marked path at every feedback write to it.
-It is made in the cycle of the feedback write when no segment is in cycles 0 to 3 and no retest falls in that cycle.
-Otherwise the write arms a retest four cycles later, when every segment that was in those cycles has written back, against the stored words and without waiting for another feedback word.
-A test made at the feedback write against the stored sent while a segment issued before the mark is still in selection (messages_early_drain), or a retest one cycle early (pipeline_retest_early), recycles the path in the cycle of that segment's write-back, whose sequence then overwrites the reset.
-No segment is issued in the cycle after a retest is armed. Without that missing issue (pipeline_no_retest_bubble), a segment of another slot writes back on the same bank in the retest's cycle.
-In a retest's cycle the feedback head for its bank waits (pipeline_feedback_in_retest), and a feedback write to another bank arms a retest instead of testing at once, because two recycles in one cycle would meet on QP context B (pipeline_test_in_retest).
-A recycle cancels the retests armed for its path. Without this (pipeline_no_retest_cancel), a path recycled at a feedback write and marked again by a third word is recycled a second time by the first word's retest while a segment issued between the two marks is still in selection.
+Every feedback write to a path that is marked after it (a flagged word, or a path already marked) makes a drain test in its cycle f, which compares the acked being written with the sent stored at the start of f.
+A pass sets the sequence to zero in that feedback write, beside acked and cwnd, so the test takes no write cycle of its own. A reset made by the recycle instead takes a bank write in f + 3, where it meets a segment of another slot writing back on the same bank (pipeline_reset_at_recycle).
+No other rule of recycling enters the issue decision. The earlier revision's missing issue after a deferred test is caught by the issue check (pipeline_issue_gap).
 
-A drained path gets a new entropy offset, its sequence is set to zero and its mark is cleared, in one write to the path word (bits 15:0) and one to the offset field of QP context B, in the cycle of the test.
-The sequence reset shares the cycle of the feedback write when the test is made there, since the masks are disjoint.
-A retest's recycle takes its own cycle on the path bank and on QP context B, in which selection writes no bank.
+After a pass the path gets its new offset and loses its mark, in one write of the offset field of QP context B.
+That recycle is made in f when no segment is in cycles 0 to 2 in f, and otherwise in f + 3, when every segment that read the marks before f has written back.
+A recycle in f with a segment in cycle 0, 1 or 2 (pipeline_immediate_in_selection), or a pending recycle in f + 2 (pipeline_recycle_early), is made while a segment that read the path unmarked may still take it.
+A recycle made at the feedback write while a segment of the slot is in selection gives the same failure at the level of messages (messages_early_drain).
+
+A write-back of the path in f + 1 to f + 3 cancels the pending recycle and writes the segment's sequence over the reset, and the path stays marked. Without the cancel (pipeline_no_write_back_cancel), the path would be recycled with the segment's packet unacknowledged and a sequence that does not start from zero.
+A test of the path in f + 1 to f + 3 that fails also cancels it. Without this (pipeline_no_failed_test_cancel), a word with a lower acked arrives after the pass and the path is recycled with that acked below its sent.
+A pass while a recycle of the path is pending adds nothing. Otherwise (pipeline_second_pending) two recycles are pending for one path, and the second would follow the first on a path that is no longer marked.
+A recycle that falls due in f takes the cycle from a pass at the feedback write of f, which goes pending. Two recycles in one cycle (pipeline_two_recycles) meet on the write port of QP context B.
+A flagged word written to a path in its recycle cycle counts as written before the recycle, so the recycle clears its mark. If the mark were kept (pipeline_flag_after_recycle), a drained path would stay marked with no recycle pending, and its slot could wait for good.
+The mark table takes one set and one clear in a cycle, and both take effect when they are on different paths.
 
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the recycled path's own offset included. At least eight values are always free, ten with NUM_PATHS = 6.
 A rule that excluded only the other paths' offsets would give a path its old offset back, and with it the same route in the fabric (messages_old_offset).
 
-A table access waits while a retest is armed and in a cycle in which a feedback write makes a drain test, so every test and recycle that has started comes before it.
-Without this (pipeline_access_during_test), a register write of QP context B meets a recycle on its write port.
-A register write to either half of a path word clears that path's mark without assigning a new offset, and since no test is then armed, none is cancelled.
+A table access waits while a recycle is pending and, once a flagged word has been written or is inside, while the feedback queue or its input register holds a word, so every test and recycle that has started comes before it.
+Without either wait (pipeline_access_while_pending, pipeline_access_during_test), a register write of a path word clears a mark in the cycle of a recycle, which the mark table cannot take. With the table request limited to QP context B writes, the same two runs end with the register write and the recycle on the write port of QP context B.
+A register write to either half of a path word clears that path's mark without assigning a new offset, and since no recycle is then pending, none is cancelled.
 Without this, a slot reassigned with sent and acked set to zero keeps its mark, no feedback word ever tests its drain, and the first segment of the slot waits forever with every later segment behind it (messages_mark_kept).
-A register write of QP context B leaves the marks and the armed retests as they are, and a later recycle takes its new offset from the offsets as written.
+A register write of QP context B leaves the marks as they are, and a later recycle takes its new offset from the offsets as written.
 
 A segment whose enabled paths are all recycling waits at the head of selection, and segments of other slots wait behind it.
 The wait ends with the drain, provided that the congestion-control block counts acked in path units (max(1, ceil(B / 64)) for a packet of B payload bytes) for every packet acknowledged or declared lost (messages_byte_units).
@@ -300,4 +337,5 @@ In retest_after_write_back, retest_other_slot, feedback_in_retest and two_recycl
 
 The values of fresh_offset assume NUM_PATHS = 8. With fewer paths the offsets word holds offset p on each path p below NUM_PATHS and the new offset is NUM_PATHS (6, port 0xD800, and 0x500 reads 0x76546210).
 
-The final revision's counterexamples give these cases: messages_early_drain and pipeline_retest_early give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_no_retest_bubble retest_other_slot, pipeline_feedback_in_retest feedback_in_retest, pipeline_test_in_retest two_recycles, pipeline_access_during_test offset_write_at_recycle and pipeline_no_retest_cancel remark_in_retest.
+The final revision's counterexamples give these cases: messages_early_drain, pipeline_immediate_in_selection, pipeline_recycle_early and pipeline_no_write_back_cancel give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_issue_gap retest_other_slot, pipeline_reset_at_recycle retest_other_slot and feedback_in_retest, pipeline_two_recycles two_recycles, pipeline_access_while_pending and pipeline_access_during_test offset_write_at_recycle, and pipeline_second_pending and pipeline_flag_after_recycle remark_in_retest.
+The cases keep the names they had under the earlier rules. No case covers pipeline_no_failed_test_cancel, whose feedback must lower acked after a pass.
