@@ -914,13 +914,13 @@ A test that passes sets the path sequence to zero in the feedback write itself (
 A segment that was in cycles 0 to 2 in f may still take the path, because it read the marks before the write of f set them, and its write-back would raise sent. Every segment that enters cycle 0 from f + 1 on sees the mark and never takes the path.
 The recycle that follows a passing test is therefore made in f when no segment is in cycles 0 to 2 in f, and otherwise 3 cycles later, in f + 3, when every such segment has written back. This recycle is pending from f to f + 3.
 A pending recycle is cancelled when selection writes back the path in f + 1 to f + 3. That write-back also writes the sequence that the segment read before f, so the path is left as if the test had not passed, and it stays marked.
-It is also cancelled by a test of the path in f + 1 to f + 3 that fails, because the recycle must follow the last acked written.
+It is also cancelled by a test of the path in f + 1 to f + 3 that fails, because the recycle must follow the last acked written. The path then stays marked on its old offset with its sequence at zero, which only a register read shows, since no segment takes a marked path.
 A test that passes while a recycle of its path is pending adds nothing, because a segment that had taken the path since would have made the test fail.
 When a pending recycle falls due in f, a passing test at the feedback write of f becomes pending too, so at most one recycle is made in a cycle. At most one recycle is pending for a path and at most three are pending at once.
 
 The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access reads, the path word and QP context B are read for the head of the feedback queue in the next cycle.
 The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path and recycle of the slot is applied to the kept copy, so a head that waits for its bank keeps its operands.
-Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. No read is made before that word, so the base revision's timing of every port holds until then. A table access drops the kept operands.
+Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. Before that only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag. A table access drops the kept operands.
 
 Recycle
 ~~~~~~~
@@ -928,7 +928,7 @@ Recycle
 A path whose drain test passes is recycled in f or, when the recycle is pending, in f + 3 unless it is cancelled.
 It gets a new entropy offset and its mark is cleared, with one write of the path's offset field (bits 4p+3:4p) in QP context B at the end of the recycle cycle. The path sequence was set to zero by the write of the test, and sent and acked are not changed.
 A segment in cycle 0 in the recycle cycle reads the old offset with the mark still set and does not take the path. From the next cycle a segment reads the new offset, sequence zero and no mark.
-A flagged word written to the path in the recycle cycle counts as written before the recycle, so the recycle clears the mark that the word sets. A mark set and a mark cleared on different paths in one cycle both take effect.
+A flagged word written to the path in the recycle cycle counts as written before the recycle, so the recycle clears the mark that the word sets. A mark set and a mark cleared on different paths in one cycle both take effect. A recycle and a register write never clear a mark in the same cycle, because a table access waits while a recycle can be made.
 
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the path's own offset included, taken from QP context B as stored at the start of the recycle cycle. The offsets of paths at and above NUM_PATHS are neither counted nor changed.
 With NUM_PATHS = 6 at least ten values are free, and the new offset always differs from the old one. The bench predicts the UDP source port from it.
@@ -956,7 +956,7 @@ On the path banks the order is the clear, selection, feedback with the sequence 
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no recycle is pending and, once a flagged word has arrived since rst_core_n, the feedback queue and its input register are empty. A path bank write waits for such a cycle in which its bank is also free.
+A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no recycle is pending and the feedback queue and its input register hold no word that may test. Once a flagged word has been written since rst_core_n every word may test, and before that a flagged word in the input register or in the first two entries of the queue. A path bank write waits for such a cycle in which its bank is also free.
 Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test.
 s - r can then exceed 4 by up to three cycles for a pending recycle and by the time until the feedback queue is next empty. Feedback that never lets the queue empty would hold table accesses back, and no bound on that wait has been derived for the final revision.
 
