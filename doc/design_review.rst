@@ -44,7 +44,7 @@ Every model run gave its expected result. A check marked planned has not been wr
      - A contract of one feedback word in four cycles drops legitimate words, since one acknowledgement a packet at 450 Mpps is one word every two cycles with bursts of two.
      - medium
      - Feedback may arrive in any cycle, at most 8 words in any 16 cycles. An eight-entry queue merges words for the same slot and path and drains into free write cycles, and a word that finds it full is dropped and counted.
-     - test=feedback_peak,seed=4, test=feedback_overrun,seed=5 (FB_DROP_COUNT), model run pipeline
+     - test=feedback_peak,seed=4, test=feedback_overrun,seed=5 (FB_DROP_COUNT), model run pipeline; in the final revision's bench, recycle_feedback_contract in the run of seed 15 (32 flagged words at the contract's peak on the bank that selection writes in every other cycle, FB_DROP_COUNT and every path word checked) and recycle_drain_stop in the run of seed 19 (24 acknowledgements of marked paths at the peak, every path recycled and every SEND sent)
    * - R6
      - Feedback during the clear is lost or erased out of order, since the clear writes slot k in cycle k, and waiting words overflow a single holding register.
      - medium
@@ -103,8 +103,8 @@ Every model run gave its expected result. A check marked planned has not been wr
    * - S4
      - A segment already in selection undoes a path sequence reset. It chose the path before the drain completed, writes back the old sequence + 1 and a larger sent after the reset, and can meet the reset write on bits 15:0.
      - high for the final revision
-     - Built in the final revision. When a segment is in cycles 0 to 3 at the feedback write, the drain test waits until every such segment has written back, uses the sent amount that they wrote, and is made then without another feedback word. The recycle then takes a write cycle of its own.
-     - model runs messages_final and messages_early_drain; directed cases in the final revision's bench: test=recycle_under_selection,seed=14, test=retest_after_write_back,seed=15 and test=retest_cases,seed=22 (make bench-final at commit 6a5a492, in which all twelve final runs pass on the final RTL; every recycling run failed on the base RTL at commit 58f14b8)
+     - Built in the final revision. The drain test is made at the feedback write and resets the sequence in that write, but when a segment is in cycles 0 to 2 the recycle waits three cycles, until every such segment has written back. A write-back of the path cancels it and writes the segment's own sequence over the reset.
+     - model runs messages_final and messages_early_drain, and the final pipeline model's negative runs pipeline_immediate_in_selection, pipeline_recycle_early and pipeline_no_write_back_cancel; directed cases in the final revision's bench: test=recycle_under_selection,seed=14, test=retest_after_write_back,seed=15 and test=retest_cases,seed=22 (sign-off's bench check at commit 7fd26db, in which all twelve final runs pass on the final RTL)
    * - S5
      - A recycled path can be given its old entropy offset again, since that offset is unique among the slot's paths, so the fabric hashes the path onto the same congested route.
      - medium for the final revision
