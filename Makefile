@@ -57,12 +57,15 @@ model:
 formal-bridge:
 	sby -f -j 3 --prefix build/formal/reg_bridge_mutant tests/formal/reg_bridge_mutant.sby
 
+# cores of each sign-off run
+SIGNOFF_JOBS ?= 4
+
 # the testbench on the RTL with mutants, through sign-off
 .PHONY: bench
 bench:
-	signoff run signoff/rqpg.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# what CI runs
+# the base revision's CI job; eco/final.mk has the final revision's (ci-final)
 .PHONY: ci
 ci: bench check-constraints check-floorplan
-	signoff run signoff/rqpg.toml --early $(STAGE_DIR)/placed.odb --out build/signoff/early
+	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --early $(STAGE_DIR)/placed.odb --out build/signoff/early

@@ -18,7 +18,8 @@ final-src:
 
 # the final revision's bench through sign-off
 bench-final: final-src
-	signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench-final
+	signoff run signoff/rqpg_final.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/bench-final
 
 # The final revision is synthesized from the patched copy and built by the same stage scripts, in the same
 # outline, macro places, pin positions and power grid, into a build folder of its own.
@@ -35,10 +36,13 @@ final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_
     SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks \
     THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 ECO_SCAN_ENABLE_REROUTE=1 DESIGN_JSON=eco/design_final.json
 
-.PHONY: final-synth final-place
+.PHONY: final-synth final-check-constraints final-place
 
 final-synth: final-src
 	+$(final_make) synth
+
+final-check-constraints: final-synth
+	+$(final_make) check-constraints
 
 final-place: final-synth
 	+$(final_make) place check-floorplan
@@ -69,3 +73,9 @@ final-signoff: final-place
 .PHONY: final-equiv-gate
 final-equiv-gate:
 	+$(final_make) equiv-gate GATE_LAYOUT=$(GATE_LAYOUT)
+
+# the final revision's CI job, beside the base revision's (make ci)
+.PHONY: ci-final
+ci-final: bench-final final-check-constraints final-place
+	signoff run signoff/rqpg_final.toml -j $(SIGNOFF_JOBS) --early $(FINAL_STAGE_DIR)/placed.odb \
+	    --out build/signoff/early-final

@@ -68,11 +68,15 @@ It also uses OpenROAD and OpenROAD-flow-scripts (in $FLOW_HOME), Yosys with read
 
 ## Use
 
-The test command, which .ci/run calls:
+CI runs two jobs side by side, one for each revision, at four threads each. The test commands, which .ci/run calls:
 
-    make ci
+    make ci NUM_CORES=4 THREADS=4 SIGNOFF_JOBS=4
+    make ci-final NUM_CORES=4 THREADS=4 SIGNOFF_JOBS=4
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis with the constraint check in both modes, the flow through placement with the floorplan and scan check, and `signoff run --early` on the placed database.
+make ci runs sign-off's lock, design, bench, coverage and mutants checks on the base revision, synthesis with the constraint check in both modes, the flow through placement with the floorplan and scan check, and `signoff run --early` on the placed database.
+make ci-final does the same for the final revision. It applies the patches of eco/ with -F0, so a patch that no longer applies exactly fails the job, and it holds the placement to the 48% limit.
+Each job writes its log to build/ci, and its sign-off runs go to build/signoff (bench and early, bench-final and early-final).
+The run fails when either job fails.
 
 Other targets:
 
@@ -96,6 +100,8 @@ Other targets:
 | make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1), the routed ECO rounds at 14 threads, and a first ECO round that leaves the scan enable nets' wires (ECO_SCAN_ENABLE_REROUTE=0; the base revision's default of 1 routes them again, as its recorded layout was built) |
 | make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
 | make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
+| make final-check-constraints | the constraint check in both modes on the final revision's netlist |
+| make ci, make ci-final | the two CI jobs, for the base and the final revision (SIGNOFF_JOBS sets the cores of each sign-off run, 4 by default) |
 | make formal-bridge | the proof that mutant 100 of the register bridge cannot be seen where the core fields are read (SymbiYosys, abc pdr, about 11 minutes) |
 | make floorplan-picture | the README's floorplan picture of the placed database |
 
