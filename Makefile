@@ -65,7 +65,10 @@ SIGNOFF_JOBS ?= 4
 bench:
 	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# the base revision's CI job; eco/final.mk has the final revision's (ci-final)
-.PHONY: ci
-ci: bench check-constraints check-floorplan
+# The base revision's CI job (eco/final.mk has the final revision's). Under make -j 2 the bench runs beside
+# synthesis and placement, and the stages wait for synthesis, whose netlist has no rule of its own.
+.PHONY: ci ci-flow
+ci: bench ci-flow
 	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --early $(STAGE_DIR)/placed.odb --out build/signoff/early
+
+ci-flow: check-constraints .WAIT check-floorplan

@@ -74,8 +74,10 @@ final-signoff: final-place
 final-equiv-gate:
 	+$(final_make) equiv-gate GATE_LAYOUT=$(GATE_LAYOUT)
 
-# the final revision's CI job, beside the base revision's (make ci)
-.PHONY: ci-final
-ci-final: bench-final final-check-constraints final-place
+# the final revision's CI job, in the same two lanes as make ci
+.PHONY: ci-final ci-final-flow
+ci-final: bench-final ci-final-flow
 	signoff run signoff/rqpg_final.toml -j $(SIGNOFF_JOBS) --early $(FINAL_STAGE_DIR)/placed.odb \
 	    --out build/signoff/early-final
+
+ci-final-flow: final-check-constraints .WAIT final-place

@@ -68,13 +68,14 @@ It also uses OpenROAD and OpenROAD-flow-scripts (in $FLOW_HOME), Yosys with read
 
 ## Use
 
-CI runs two jobs side by side, one for each revision, at four threads each. The test commands, which .ci/run calls:
+CI runs two jobs side by side, one for each revision. The test commands, which .ci/run calls:
 
-    make ci NUM_CORES=4 THREADS=4 SIGNOFF_JOBS=4
-    make ci-final NUM_CORES=4 THREADS=4 SIGNOFF_JOBS=4
+    make -j2 --output-sync=target ci NUM_CORES=2 THREADS=2 SIGNOFF_JOBS=2
+    make -j2 --output-sync=target ci-final NUM_CORES=2 THREADS=2 SIGNOFF_JOBS=2
 
 make ci runs sign-off's lock, design, bench, coverage and mutants checks on the base revision, synthesis with the constraint check in both modes, the flow through placement with the floorplan and scan check, and `signoff run --early` on the placed database.
 make ci-final does the same for the final revision. It applies the patches of eco/ with -F0, so a patch that no longer applies exactly fails the job, and it holds the placement to the 48% limit.
+In each job the bench runs beside synthesis and placement at two threads each, so the two jobs hold eight threads.
 Each job writes its log to build/ci, and its sign-off runs go to build/signoff (bench and early, bench-final and early-final).
 The run fails when either job fails.
 
