@@ -57,12 +57,18 @@ model:
 formal-bridge:
 	sby -f -j 3 --prefix build/formal/reg_bridge_mutant tests/formal/reg_bridge_mutant.sby
 
+# cores of each sign-off run
+SIGNOFF_JOBS ?= 4
+
 # the testbench on the RTL with mutants, through sign-off
 .PHONY: bench
 bench:
-	signoff run signoff/rqpg.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# what CI runs
-.PHONY: ci
-ci: bench check-constraints check-floorplan
-	signoff run signoff/rqpg.toml --early $(STAGE_DIR)/placed.odb --out build/signoff/early
+# The base revision's CI job (eco/final.mk has the final revision's). Under make -j 2 the bench runs beside
+# synthesis and placement, and the stages wait for synthesis, whose netlist has no rule of its own.
+.PHONY: ci ci-flow
+ci: bench ci-flow
+	signoff run signoff/rqpg.toml -j $(SIGNOFF_JOBS) --early $(STAGE_DIR)/placed.odb --out build/signoff/early
+
+ci-flow: check-constraints .WAIT check-floorplan
