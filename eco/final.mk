@@ -26,10 +26,10 @@ bench-final: final-src
 FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
 # The final revision's router takes 3.8 hours over a round at 8 threads, past the time that the machine grants a
 # run, so the detailed route and the ECO rounds route at 14. Its memory is held by the tiles of a batch, not by
-# threads. Its first round routes the scan enable nets again, as the base revision's does: a first round that left their wires stopped with
-# DRT-1231 at the SE pin of u_path_select.sent_next_2[5][11], and on the routed layout every one of the 612 scan
-# enable nets meets some SE pin away from the pin's preferred access point, across a gcell line (flow/eco.tcl,
-# scan enable nets).
+# threads. Its first round routes the scan enable nets again, as the base revision's does: a first round that left
+# their wires stopped with DRT-1231 at the SE pin of u_path_select.sent_next_2[5][11], and on the routed layout
+# every one of the 612 scan enable nets meets some SE pin away from the pin's preferred access point, across a
+# gcell line (flow/eco.tcl, scan enable nets).
 final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
     SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
