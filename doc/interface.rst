@@ -204,7 +204,8 @@ Words that arrive while rst_core_n is low are ignored, and so are words in the f
 The contract is at most 8 words in any 16 consecutive cycles. Within it no word is lost, and each word is written into the path bank within 24 cycles of its arrival.
 A word that finds the feedback queue full is dropped and increments FB_DROP_COUNT.
 
-In the final revision a word with congested or timed out set starts the recycling of its path, which gives the path a new entropy offset and resets its sequence once everything sent on it is acknowledged (:doc:`spec`, Final revision).
+In the final revision a word with congested or timed out set starts the recycling of its path, which gives the path a new entropy offset and resets its sequence once everything sent on it is acknowledged (:doc:`spec`, Final revision). A register write of either half of the path's word ends the recycling without a new offset.
+Because recycles write the offsets of QP context B, software must not write them by read-modify-write while flagged feedback for the slot can arrive, since a recycle between the read and the write is undone.
 
 The congestion-control block must count acked in the block's path units: a packet with B payload bytes adds max(1, ceil(B / 64)) to sent, and the same amount must be added to acked when it is acknowledged or declared lost.
 A path with nothing outstanding then has acked equal to sent.
@@ -276,7 +277,7 @@ table          bits      field                    written by
 QP context A   23:0      next PSN                 packets, register port
 \              47:24     destination QP           register port
 \              63:48     entropy base             register port
-QP context B   31:0      entropy offset, 4 bits   register port
+QP context B   31:0      entropy offset, 4 bits   register port, recycles
                          a path (path p in
                          bits 4p+3:4p)
 \              39:32     path enables             register port
@@ -284,12 +285,13 @@ QP context B   31:0      entropy offset, 4 bits   register port
 \              58:43     partition key            register port
 \              62:59     destination index        register port
 \              63        IPv6                     register port
-path bank p    15:0      path sequence            packets, register port
+path bank p    15:0      path sequence            packets, register port, recycles
 \              31:16     sent                     packets, register port
 \              47:32     acked                    feedback, register port
 \              63:48     cwnd                     feedback, register port
 =============  ========  =======================  ==========================================
 
+Recycles write only in the final revision (:doc:`spec`, Final revision).
 Table words read through the register port are the stored words: a register read never returns a forwarded value of a packet still inside the block, and it waits, as below, until there is none.
 
 Register transfers

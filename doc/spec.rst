@@ -932,6 +932,7 @@ A flagged word written to the path in the recycle cycle counts as written before
 
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the path's own offset included, taken from QP context B as stored at the start of the recycle cycle. The offsets of paths at and above NUM_PATHS are neither counted nor changed.
 With NUM_PATHS = 6 at least ten values are free, and the new offset always differs from the old one. The bench predicts the UDP source port from it.
+The rule looks only at the offsets that the slot holds, so a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A slot's paths use offsets 0 to NUM_PATHS only.
 A disabled path with nothing outstanding passes the test at its feedback write and is recycled at once or 3 cycles later.
 
 Writers and ports
@@ -956,12 +957,12 @@ On the path banks the order is the clear, selection, feedback with the sequence 
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access acts in cycle s only when, in addition to the conditions of `Table access`_, no recycle is pending and the feedback queue and its input register hold no word that may test. Once a flagged word has been written since rst_core_n every word may test, and before that a flagged word in the input register or in the first two entries of the queue. A path bank write waits for such a cycle in which its bank is also free.
-Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test.
-s - r can then exceed 4 by up to three cycles for a pending recycle and by the time until the feedback queue is next empty. Feedback that never lets the queue empty would hold table accesses back, and no bound on that wait has been derived for the final revision.
+A table access is ready in every cycle in which it meets the conditions of `Table access`_. While it is ready, a feedback head that may test is held, so no test is made and no recycle is armed, and the access acts in the first such cycle in which no recycle is pending. At most three are pending, so s - r exceeds 4 by at most three cycles.
+Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test. The access also drops the kept operands, so the held head waits for a new read after it (`Drain test`_).
+The table write of a path word acts in cycle s, because selection has drained, the head is held and no recycle is pending.
 
 A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is made and no recycle is pending in that cycle. A flagged feedback word written later marks the path again.
-A register write of QP context B changes no mark. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word.
+A register write of QP context B changes no mark. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word. A read-modify-write of the offsets around a recycle therefore gives the recycled path its old offset back without a mark, and software must not write the offsets of a slot for which flagged feedback can arrive (:doc:`interface`, Tables).
 Software must still not write a slot's QP context B while a WQE of that slot is inside the block (:doc:`interface`, WQE descriptors).
 
 The final revision adds no register, counter or status bit. Recycles are seen in QP context B (the new offset) and in the path word (the sequence reset), and the marks cannot be read.
