@@ -810,12 +810,16 @@ Feedback queue sizing
 
 Selection writes one bank at most every other cycle, so in any two consecutive cycles with a word queued at least one word is written, even when every word is for the bank that selection writes.
 In the final revision a head may also wait for the read of its operands (`Drain test`_). A head without them in cycle t had no read in t - 1 because a segment was in cycle 0 then. It is read in t, in which no segment can be in cycle 0, and written in t + 1, in which selection writes no bank because no segment was in cycle 0 in t - 2. A head that has its operands and finds its bank written in t keeps them and is written in t + 1.
-So the same holds in both revisions, whatever the flags of the words and the marks of their paths, and the bounds below hold for both.
+So the same holds in both revisions, whatever the flags of the words and the marks of their paths, and the bounds below hold for both, apart from table accesses in the final revision.
 Under the contract at most A(L) = 8 floor(L / 16) + min(L mod 16, 8) words arrive in any L consecutive cycles.
 Take the busy period of the queue that holds a word arriving in cycle a, starting with an arrival in cycle x into an empty queue, with L = a - x + 1.
 The word and those ahead of it number at most A(L), the queue is written from x + 2, and the word is therefore written by cycle x + 2A(L) + 1, at most 2A(L) - L + 2 cycles after its arrival.
 That is at most 10 cycles (at L mod 16 = 8), against the 24 cycles of the contract. A burst of 8 words with different keys into an empty queue, all for the bank that selection writes in the unfavourable phase, reaches the bound.
 The occupancy is at most A(8) - 3 = 5 entries, so the eight entries leave three spare and no word is dropped within the contract.
+
+In the final revision a ready table access also holds a head that may test, in at most two cycles in which pending recycles fall due and in its own cycle (`Register accesses`_). In return selection stops issuing from the table request on and writes no bank from four cycles later until the access has been acknowledged.
+When segments alternate with the reads, the queue writes exactly one word in two cycles and has no write to spare, so the argument above no longer bounds it. An exhaustive search of the queue's service (model/feedback_queue.py, run by make model) over segment issue, bank conflicts, pending recycles, cancels and table accesses finds at most four cycles in a row without a write, at most 12 cycles from arrival to write and at most 6 entries. It gives the same bounds with accesses 12 cycles apart, closer than the register bridge's handshake through two synchronizers each way allows.
+Before the first flagged write, a flagged word that merges into a head waiting for its bank can make the head wait one more cycle for its read, once after each reset. With that cycle the search gives 14 cycles and 7 entries, still within the contract.
 
 Staging ring and skid sizing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,8 +923,8 @@ A test that passes while a recycle of its path is pending adds nothing, because 
 When a pending recycle falls due in f, a passing test at the feedback write of f becomes pending too, so at most one recycle is made in a cycle. At most one recycle is pending for a path and at most three are pending at once.
 
 The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access reads, the path word and QP context B are read for the head of the feedback queue in the next cycle.
-The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path and recycle of the slot is applied to the kept copy, so a head that waits for its bank keeps its operands.
-Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. Before that only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag. A table access drops the kept operands.
+The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path, recycle of the slot and table write of the path's sent or the slot's offsets is applied to the kept copy, so a head that waits keeps its operands.
+Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. Before that only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag.
 
 Recycle
 ~~~~~~~
@@ -957,9 +961,9 @@ On the path banks the order is the clear, selection, feedback with the sequence 
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access is ready in every cycle in which it meets the conditions of `Table access`_. While it is ready, a feedback head that may test is held, so no test is made and no recycle is armed, and the access acts in the first such cycle in which no recycle is pending. At most three are pending, so s - r exceeds 4 by at most three cycles.
-Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test. The access also drops the kept operands, so the held head waits for a new read after it (`Drain test`_).
-The table write of a path word acts in cycle s, because selection has drained, the head is held and no recycle is pending.
+A table access is ready in every cycle in which it meets the conditions of `Table access`_, and it acts in the first such cycle in which no recycle is pending. While it is ready, a feedback head that may test is held in a cycle in which a pending recycle falls due, so that no recycle is armed behind it, and in the cycle of the access itself, so that no test or recycle meets it. Selection has drained, so every other test is made at its write and recycles at once.
+At most two recycles are pending when the access becomes ready, so s - r exceeds 4 by at most two cycles.
+Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test. The table write of a path word acts in cycle s, because selection has drained, the head is held and no recycle is pending, and a table write of a kept operand updates the kept copy (`Drain test`_).
 
 A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is made and no recycle is pending in that cycle. A flagged feedback word written later marks the path again.
 A register write of QP context B changes no mark. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word. A read-modify-write of the offsets around a recycle therefore gives the recycled path its old offset back without a mark, and software must not write the offsets of a slot for which flagged feedback can arrive (:doc:`interface`, Tables).
