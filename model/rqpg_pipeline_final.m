@@ -28,11 +28,15 @@ const
   RESET_IN_FEEDBACK_WRITE: true;
   FLAG_BEFORE_RECYCLE: true;
   ACCESS_WAITS_PENDING: true;
-  ACCESS_WAITS_QUEUE: true;
+  HEAD_HELD_FOR_ACCESS: true;
 
   -- false puts back a missing issue after a test whose recycle is pending,
   -- which the issue check must catch
   ISSUE_IGNORES_RECYCLING: true;
+
+  -- false puts back the earlier wait of a table access for an empty
+  -- feedback queue once a flag has been seen, which the wait check must catch
+  ACCESS_IGNORES_QUEUE: true;
 
 type
   slot_t: scalarset(2);
@@ -150,6 +154,9 @@ var
   line: array [line_index_t] of recycle_t;
 
   access: access_t;
+
+  -- cycles that a ready table access has been kept from acting
+  access_wait: 0..3;
 
   segment_budget: 0..SEGMENTS;
   feedback_budget: 0..FEEDBACK_WORDS;
@@ -318,6 +325,7 @@ begin
   undefine access.kind;
   undefine access.slot;
   undefine access.path;
+  access_wait := 0;
   segment_budget := SEGMENTS;
   feedback_budget := FEEDBACK_WORDS;
   access_budget := ACCESSES;
@@ -407,6 +415,9 @@ var immediate: boolean;
 var defer: boolean;
 var reset_stands: boolean;
 var selection_busy: boolean;
+var access_ready: boolean;
+var access_blocked: boolean;
+var head_held: boolean;
 var access_acts: boolean;
 var psn: psn_t;
 var low: lows_t;
@@ -439,6 +450,11 @@ begin
   end;
   assert issue = allowed "issue suppressed by recycling";
 
+  -- table access ready once cycles 1 to 3 are empty, as no segment can be
+  -- in cycle 0 with a request pending
+  access_ready := access.valid & !read_stage.valid & !select_stage.valid
+                  & !write_stage.valid;
+
   -- bank write ports: selection, then feedback, then the table access
   for p: path_t do
     bank_written[p] := false;
@@ -447,9 +463,18 @@ begin
     bank_written[write_stage.path] := true;
   end;
   feedback_write := false;
+  head_held := false;
   if queue_count > 0 then
     head := queue[0];
-    feedback_write := !bank_written[head.path];
+
+    -- A head that may test is held while a table access is ready. Before
+    -- the first flag only a flagged head may test.
+    head_held := HEAD_HELD_FOR_ACCESS & access_ready
+                 & (head.flag | flag_written);
+    if head_held & !bank_written[head.path] then
+      cover "feedback head held for a table access" true;
+    end;
+    feedback_write := !bank_written[head.path] & !head_held;
     if feedback_write then
       bank_written[head.path] := true;
     end;
@@ -506,24 +531,37 @@ begin
     end;
   end;
 
-  -- a table access acts once every issued segment has written back, no
-  -- recycle is pending and, after a flag, no feedback word is inside
+  -- a ready table access acts once no recycle is pending and, for a path
+  -- bank write, the bank is free
+  access_blocked := false;
+  if access_ready then
+    if ACCESS_WAITS_PENDING & had_pending then
+      cover "table access waits for a pending recycle" true;
+      access_blocked := true;
+    end;
+    if !ACCESS_IGNORES_QUEUE & (queue_count > 0 | feedback_in.valid)
+       & (flag_written | flag_inside()) then
+      access_blocked := true;
+    end;
+  end;
   access_acts := false;
-  if access.valid then
-    if !read_stage.valid & !select_stage.valid & !write_stage.valid then
-      if ACCESS_WAITS_PENDING & had_pending then
-        cover "table access waits for a pending recycle" true;
-      elsif ACCESS_WAITS_QUEUE & (queue_count > 0 | feedback_in.valid)
-            & (flag_written | flag_inside()) then
-        cover "table access waits for the feedback queue" true;
-      else
-        switch access.kind
-        case K_PSN_WRITE, K_LOW_READ, K_B_WRITE:
-          access_acts := true;
-        else
-          access_acts := !bank_written[access.path];
-        end;
-      end;
+  if access_ready & !access_blocked then
+    switch access.kind
+    case K_PSN_WRITE, K_LOW_READ, K_B_WRITE:
+      access_acts := true;
+    else
+      access_acts := !bank_written[access.path];
+    end;
+  end;
+
+  -- A ready access waits for at most the three recycles pending when it
+  -- became ready. A wait for the bank port behind an unflagged head before
+  -- the first flag is the base revision's and is not counted.
+  if access_blocked then
+    assert access_wait < 3 "liveness: table access waits more than three cycles";
+    access_wait := access_wait + 1;
+    if access_wait = 3 then
+      cover "table access waits three cycles for recycles" true;
     end;
   end;
 
@@ -744,6 +782,7 @@ begin
     undefine access.kind;
     undefine access.slot;
     undefine access.path;
+    access_wait := 0;
   end;
 
   -- mark table: one set and one clear in a cycle; the set of a flagged

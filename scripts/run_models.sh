@@ -106,7 +106,7 @@ run pipeline_resume_early rqpg_pipeline.m off 1 \
 # final revision's pipeline, then with each rule of recycling broken
 run pipeline_final rqpg_pipeline_final.m off $threads pass
 run pipeline_final_three_words rqpg_pipeline_final.m off $threads pass \
-    FEEDBACK_WORDS=3 SEGMENTS=2
+    FEEDBACK_WORDS=3 SEGMENTS=2 FEEDBACK_DEPTH=3
 run pipeline_no_mark_bypass rqpg_pipeline_final.m off 1 \
     "segment takes a path marked before its cycle 0" MARK_BYPASS=false
 run pipeline_recycle_early rqpg_pipeline_final.m off 1 \
@@ -128,8 +128,11 @@ run pipeline_flag_after_recycle rqpg_pipeline_final.m off 1 \
     "a drained marked path has no recycle pending" FLAG_BEFORE_RECYCLE=false
 run pipeline_access_while_pending rqpg_pipeline_final.m off 1 \
     "two clears of the mark table in one cycle" ACCESS_WAITS_PENDING=false
-run pipeline_access_during_test rqpg_pipeline_final.m off 1 \
-    "two clears of the mark table in one cycle" ACCESS_WAITS_QUEUE=false
+run pipeline_access_beside_test rqpg_pipeline_final.m off 1 \
+    "two clears of the mark table in one cycle" HEAD_HELD_FOR_ACCESS=false
+run pipeline_access_waits_queue rqpg_pipeline_final.m off 1 \
+    "table access waits more than three cycles" \
+    ACCESS_IGNORES_QUEUE=false HEAD_HELD_FOR_ACCESS=false
 run pipeline_issue_gap rqpg_pipeline_final.m off 1 \
     "issue suppressed by recycling" ISSUE_IGNORES_RECYCLING=false
 
