@@ -120,8 +120,9 @@ feedback write   a flagged word or a write to a marked path tests acked against 
                  path is pending adds nothing, and a failing test cancels it
 pending recycle  made 3 cycles after its test, with no bank write
 marks            a flagged write sets its mark before a recycle in the same cycle clears it
-table access     waits while a recycle is pending and, once a flagged word has been written or is inside, while
-                 the feedback queue or its input register holds a word
+table access     ready in every cycle in which cycles 1 to 3 hold no segment. While it is ready, a flagged head,
+                 and any head once a flagged word has been written, is held. It acts in the first ready cycle
+                 with no recycle pending, a path bank write in one with its bank free
 ===============  ==============================================================================================
 
 ================  =====  ==================================================================================
@@ -132,14 +133,16 @@ paths             2      path banks (a scalarset), both enabled in every slot
 SEGMENTS          3      segments in a run, of 1 or 2 path units (2 in pipeline_final_three_words and
                          pipeline_no_failed_test_cancel)
 FEEDBACK_WORDS    2      feedback words in a run (3 in pipeline_final_three_words)
-FEEDBACK_DEPTH    2      feedback queue entries
+FEEDBACK_DEPTH    2      feedback queue entries (3 in pipeline_final_three_words)
 ACCESSES          1      table access in a run (PSN write, path word low write or read, high write, QP context
                          B write)
 RECYCLE_DELAY     3      cycles from a passing test to its pending recycle
 ================  =====  ==================================================================================
 
-Ten more constants, all true as written, each remove one rule for a negative run: MARK_BYPASS, IMMEDIATE_WAITS, WRITE_BACK_CANCELS, FAILED_TEST_CANCELS, PENDING_ABSORBS_PASS, DUE_RECYCLE_FIRST, RESET_IN_FEEDBACK_WRITE, FLAG_BEFORE_RECYCLE, ACCESS_WAITS_PENDING and ACCESS_WAITS_QUEUE.
-ISSUE_IGNORES_RECYCLING, also true as written, works the other way. When false, it puts back the earlier revision's missing issue in the cycle after a test whose recycle went pending, to show that the issue check catches a stall of that kind.
+Ten more constants, all true as written, each remove one rule for a negative run: MARK_BYPASS, IMMEDIATE_WAITS, WRITE_BACK_CANCELS, FAILED_TEST_CANCELS, PENDING_ABSORBS_PASS, DUE_RECYCLE_FIRST, RESET_IN_FEEDBACK_WRITE, FLAG_BEFORE_RECYCLE, ACCESS_WAITS_PENDING and HEAD_HELD_FOR_ACCESS.
+ISSUE_IGNORES_RECYCLING and ACCESS_IGNORES_QUEUE, also true as written, work the other way.
+When false, the first puts back the earlier revision's missing issue in the cycle after a test whose recycle went pending, to show that the issue check catches a stall of that kind.
+The second puts back the earlier rule under which a table access, once a flagged word had been written or was inside, also waited while the feedback queue or its input register held a word. It is run with HEAD_HELD_FOR_ACCESS false, as that rule was.
 
 Besides the checks of the base model, it checks the following:
 
@@ -148,29 +151,34 @@ Besides the checks of the base model, it checks the following:
 * at most one recycle is pending for a path;
 * QP context B has at most one writer in a cycle, each path bank at most one write (the sequence reset is part of the feedback write), and the mark table at most one clear;
 * a table read never falls on a path word whose recycle is pending;
+* a ready table access is kept from acting for at most three cycles. A path bank write that waits behind an unflagged head before the first flag waits as in the base revision, and that cycle is not counted;
 * after every cycle the stored sequence of each path word that no segment is about to write is zero while its recycle is pending, and otherwise the count of the segments that took the path since its last recycle or register write;
 * every marked path whose acked equals its sent has a recycle pending;
 * the issue decision is the base revision's, less the slots whose paths are all marked, so recycling never takes an issue cycle.
 
 A waiting segment counts as work for the deadlock check only once the issue decision has seen a free path of its slot, because a slot whose paths are all marked waits for the congestion-control block.
 A pending recycle that a failing test cancels leaves the sequence at zero, because the specification restores the sequence only through a write-back, and the model counts that zero as the path's sequence.
-Cover statements make the run reach a segment waiting with every path of its slot marked, a recycle at its feedback write, a pending recycle with a segment on the path in selection, a pending recycle made, one cancelled by a write-back and one by a failing test, a pass while a recycle of the path is pending, two recycles pending, a due recycle that defers a pass, a flagged write to a path in its recycle cycle, a mark set and another cleared in one cycle, and a table access waiting for a pending recycle and for the feedback queue.
+Cover statements make the run reach a segment waiting with every path of its slot marked, a recycle at its feedback write, a pending recycle with a segment on the path in selection, a pending recycle made, one cancelled by a write-back and one by a failing test, a pass while a recycle of the path is pending, two recycles pending, a due recycle that defers a pass, a flagged write to a path in its recycle cycle, a mark set and another cleared in one cycle, a feedback head held for a table access, and a table access waiting for a pending recycle and waiting three cycles.
 
 The model leaves out cwnd and headroom, the offset values (the message model checks the new offset, and this model the write port of QP context B), path enables and discards, the header and payload stages, the feedback rate contract and so the queue bound, and counter wrap.
-It also leaves out the read of the test operands. The test uses the sent stored at the start of its cycle, and the feedback head writes in any cycle in which its bank is free, without the wait of up to one cycle for its operands. The read ahead, its update from the write-back register and from the recycle, the kept copy and the head's wait are checked only by the bench.
+It also leaves out the read of the test operands. The test uses the sent stored at the start of its cycle, and the feedback head writes in any cycle in which its bank is free, without the wait of up to one cycle for its operands. The read ahead, its update from the write-back register and from the recycle, the kept copy and the head's wait are checked only by the bench, and so is the new read that a held head waits for after a table access drops its operands.
+
+The hold keeps a head for up to four cycles, the three of the wait and the cycle of the access.
+A head that has just waited for a selection write on its bank and is then held leaves two cycles without a feedback write, and three words arriving in three cycles overflow a queue of two entries, so pipeline_final_three_words uses three.
+The argument of :doc:`spec`, Feedback queue sizing, that a word is written in any two consecutive cycles with a word queued, therefore does not hold while a table access is ready.
 
 Results
 -------
 
 Times are wall-clock times of one run of scripts/run_models.sh (``make model``) on the development machine (15 cores, shared with other work at a load of about 6), with two threads for the full runs.
-At the same load the earlier final pipeline model (20,598,477 states) took 176 s, against the 131 s recorded for it.
-A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_access_while_pending and pipeline_access_during_test that is a register write of a path word beside a recycle, which clears two marks in one cycle.
+The rule change on table accesses added 589,393 states to pipeline_final, which had 18,546,447 before.
+A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_access_while_pending and pipeline_access_beside_test that is a register write of a path word beside a recycle, which clears two marks in one cycle, and in pipeline_access_waits_queue a second feedback word after a flagged one.
 
 ===============================  ================================================  ==========  ======  ==============================================
 run                              change from the model as written                  states      time    result
 ===============================  ================================================  ==========  ======  ==============================================
 messages_base                    REVISION = 0                                      658,920     6 s     no error
-messages_final                   none                                              8,149,855   89 s    no error
+messages_final                   none                                              8,149,855   83 s    no error
 messages_mark_kept               a register write keeps the recycling mark         285,713     4 s     recycling path that is not draining
 messages_early_drain             recycle at the test with segments in selection    1,350       0 s     sequence written under a segment in selection
 messages_old_offset              new offset excludes only the other paths          503         0 s     recycled offset equals the old one
@@ -179,25 +187,28 @@ messages_byte_units              acked counted in bytes rounded down            
 pipeline                         none                                              925,528     4 s     no error
 pipeline_no_forward_three        no forwarding from the hold register              14,210      0 s     PSN misses an earlier segment of the slot
 pipeline_resume_early            issue resumes in the cycle of the table write     235         0 s     PSN misses an earlier segment of the slot
-pipeline_final                   none (final revision's file)                      18,546,447  185 s   no error
-pipeline_final_three_words       FEEDBACK_WORDS = 3, SEGMENTS = 2                  12,391,827  125 s   no error
-pipeline_no_mark_bypass          issue decision without the mark of its cycle      1,589,550   16 s    segment takes a path marked before its cycle 0
-pipeline_recycle_early           pending recycle in f + 2                          45,136      0 s     recycle under a segment in selection
-pipeline_immediate_in_selection  recycle in f with a segment in cycles 0 to 2      399         0 s     recycle under a segment in selection
-pipeline_no_write_back_cancel    a write-back leaves the pending recycle           23,550      0 s     sequence wrong after a write
-pipeline_no_failed_test_cancel   a failing test leaves the pending recycle,        1,550,292   29 s    recycle before every packet on the path is
+pipeline_final                   none (final revision's file)                      19,135,840  174 s   no error
+pipeline_final_three_words       FEEDBACK_WORDS = 3, SEGMENTS = 2,                 13,829,954  129 s   no error
+                                 FEEDBACK_DEPTH = 3
+pipeline_no_mark_bypass          issue decision without the mark of its cycle      1,642,668   16 s    segment takes a path marked before its cycle 0
+pipeline_recycle_early           pending recycle in f + 2                          46,716      1 s     recycle under a segment in selection
+pipeline_immediate_in_selection  recycle in f with a segment in cycles 0 to 2      389         0 s     recycle under a segment in selection
+pipeline_no_write_back_cancel    a write-back leaves the pending recycle           24,247      1 s     sequence wrong after a write
+pipeline_no_failed_test_cancel   a failing test leaves the pending recycle,        1,632,461   26 s    recycle before every packet on the path is
                                  SEGMENTS = 2                                                          acknowledged
-pipeline_second_pending          a pass while a recycle is pending arms another    18,492      0 s     two recycles pending for one path
-pipeline_two_recycles            a pass recycles at once beside a due recycle      119,538     1 s     two recycles meet on QP context B
-pipeline_reset_at_recycle        the recycle writes the sequence reset itself      102,204     2 s     two writers on one bank write port
-pipeline_flag_after_recycle      a flag written in a recycle cycle keeps its mark  316         0 s     drained marked path with no recycle pending
-pipeline_access_while_pending    table access while a recycle is pending           119,025     1 s     two clears of the mark table in one cycle
-pipeline_access_during_test      table access while a feedback word is inside      1,423       0 s     two clears of the mark table in one cycle
-pipeline_issue_gap               no issue in the cycle after a recycle goes        21,989      1 s     issue suppressed by recycling
+pipeline_second_pending          a pass while a recycle is pending arms another    18,075      0 s     two recycles pending for one path
+pipeline_two_recycles            a pass recycles at once beside a due recycle      122,022     2 s     two recycles meet on QP context B
+pipeline_reset_at_recycle        the recycle writes the sequence reset itself      105,222     2 s     two writers on one bank write port
+pipeline_flag_after_recycle      a flag written in a recycle cycle keeps its mark  319         0 s     drained marked path with no recycle pending
+pipeline_access_while_pending    table access while a recycle is pending           121,509     1 s     two clears of the mark table in one cycle
+pipeline_access_beside_test      no feedback head held for a ready access          1,423       0 s     two clears of the mark table in one cycle
+pipeline_access_waits_queue      access waits for an empty feedback queue after    47,437      0 s     table access still waiting in its fourth ready
+                                 a flag, no head held                                                  cycle
+pipeline_issue_gap               no issue in the cycle after a recycle goes        22,686      0 s     issue suppressed by recycling
                                  pending
 ===============================  ================================================  ==========  ======  ==============================================
 
-The whole script took 9 minutes 25 s with a peak of 1.6 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words.
+The whole script took 8 minutes 56 s with a peak of 1.6 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words.
 
 Rules settled by the models
 ---------------------------
@@ -257,8 +268,9 @@ The mark table takes one set and one clear in a cycle, and both take effect when
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the recycled path's own offset included. At least eight values are always free, ten with NUM_PATHS = 6.
 A rule that excluded only the other paths' offsets would give a path its old offset back, and with it the same route in the fabric (messages_old_offset).
 
-A table access waits while a recycle is pending and, once a flagged word has been written or is inside, while the feedback queue or its input register holds a word, so every test and recycle that has started comes before it.
-Without either wait (pipeline_access_while_pending, pipeline_access_during_test), a register write of a path word clears a mark in the cycle of a recycle, which the mark table cannot take. With the table request limited to QP context B writes, the same two runs end with the register write and the recycle on the write port of QP context B.
+A table access is ready in every cycle in which cycles 1 to 3 hold no segment (`Table accesses`_). While it is ready, a feedback head that may test (a flagged head, or any head once a flagged word has been written) is held, and the access acts in the first ready cycle in which no recycle is pending. No recycle is armed while it waits, so it waits at most three cycles, and every test and recycle that has started comes before it.
+Without the hold (pipeline_access_beside_test), a register write of a path word clears a mark in the cycle of the recycle made by the head's test, and without the wait for pending recycles (pipeline_access_while_pending) in the cycle of a recycle that falls due. The mark table cannot take either. With the table request limited to QP context B writes, the same two runs end with the register write and the recycle on the write port of QP context B. With it limited to path word reads, the run without the hold ends on the wait check instead, because a head that is not held arms a new recycle while the access waits.
+Under the earlier rule the access also waited, once a flagged word had been seen, until the feedback queue and its input register were empty. Words that keep arriving then hold it back, and since a table request stops issue, no packet leaves. With its two words the model keeps the access waiting in its fourth ready cycle with no recycle pending (pipeline_access_waits_queue). A wait without end needs words without end, which a finite run cannot show.
 A register write to either half of a path word clears that path's mark without assigning a new offset, and since no recycle is then pending, none is cancelled.
 Without this, a slot reassigned with sent and acked set to zero keeps its mark, no feedback word ever tests its drain, and the first segment of the slot waits forever with every later segment behind it (messages_mark_kept).
 A register write of QP context B leaves the marks as they are, and a later recycle takes its new offset from the offsets as written.
@@ -337,5 +349,5 @@ In retest_after_write_back, retest_other_slot, feedback_in_retest and two_recycl
 
 The values of fresh_offset assume NUM_PATHS = 8. With fewer paths the offsets word holds offset p on each path p below NUM_PATHS and the new offset is NUM_PATHS (6, port 0xD800, and 0x500 reads 0x76546210).
 
-The final revision's counterexamples give these cases: messages_early_drain, pipeline_immediate_in_selection, pipeline_recycle_early and pipeline_no_write_back_cancel give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_issue_gap retest_other_slot, pipeline_reset_at_recycle retest_other_slot and feedback_in_retest, pipeline_two_recycles two_recycles, pipeline_access_while_pending and pipeline_access_during_test offset_write_at_recycle, and pipeline_second_pending and pipeline_flag_after_recycle remark_in_retest.
+The final revision's counterexamples give these cases: messages_early_drain, pipeline_immediate_in_selection, pipeline_recycle_early and pipeline_no_write_back_cancel give recycle_under_selection and retest_after_write_back, messages_mark_kept gives reassign_recycling_slot, messages_old_offset gives fresh_offset, messages_flag_merge gives flag_merge and messages_byte_units gives units_drain. pipeline_no_mark_bypass gives issue_after_last_mark, pipeline_issue_gap retest_other_slot, pipeline_reset_at_recycle retest_other_slot and feedback_in_retest, pipeline_two_recycles two_recycles, pipeline_access_while_pending and pipeline_access_beside_test offset_write_at_recycle, and pipeline_second_pending and pipeline_flag_after_recycle remark_in_retest.
 The cases keep the names they had under the earlier rules. No case covers pipeline_no_failed_test_cancel, whose feedback must lower acked after a pass.
