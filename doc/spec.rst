@@ -924,7 +924,7 @@ When a pending recycle falls due in f, a passing test at the feedback write of f
 
 The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access reads, the path word and QP context B are read for the head of the feedback queue in the next cycle.
 The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path, recycle of the slot and table write of the path's sent or the slot's offsets is applied to the kept copy, so a head that waits keeps its operands.
-Once a flagged word has been written since rst_core_n, every head waits until it has its operands, whether or not it will test, which keeps the marks out of the queue's own timing. Before that only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag.
+A head may test when its word is flagged or, once a flagged word has been written since rst_core_n, whatever its word, which keeps the marks out of the queue's own timing. A head that may test waits until it has its operands. Before the first flagged write only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag.
 
 Recycle
 ~~~~~~~
@@ -961,9 +961,9 @@ On the path banks the order is the clear, selection, feedback with the sequence 
 Register accesses
 ~~~~~~~~~~~~~~~~~
 
-A table access is ready in every cycle in which it meets the conditions of `Table access`_, and it acts in the first such cycle in which no recycle is pending. While it is ready, a feedback head that may test is held in a cycle in which a pending recycle falls due, so that no recycle is armed behind it, and in the cycle of the access itself, so that no test or recycle meets it. Selection has drained, so every other test is made at its write and recycles at once.
+A table access is ready in every cycle in which it meets the conditions of cycle s in `Table access`_, and in the final revision s is the first such cycle in which no recycle is pending. While it is ready, a feedback head that may test is held in a cycle in which a pending recycle falls due, so that no recycle is armed behind it, and in the cycle of the access itself, so that no test or recycle meets it. Selection has drained, so every other test is made at its write and recycles at once.
 At most two recycles are pending when the access becomes ready, so s - r exceeds 4 by at most two cycles.
-Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a mark and its test. The table write of a path word acts in cycle s, because selection has drained, the head is held and no recycle is pending, and a table write of a kept operand updates the kept copy (`Drain test`_).
+Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a test and its recycle. The table write of a path word acts in s once a flag has been written, because selection has drained, the head is held and no recycle is pending. Before that an unflagged head is not held and can take the bank first, as in the base revision. A table write of a kept operand updates the kept copy (`Drain test`_).
 
 A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is made and no recycle is pending in that cycle. A flagged feedback word written later marks the path again.
 A register write of QP context B changes no mark. A recycle after it computes the new offset from the offsets as written and changes only the recycled path's field, and a recycle before it is overwritten by the written word. A read-modify-write of the offsets around a recycle therefore gives the recycled path its old offset back without a mark, and software must not write the offsets of a slot for which flagged feedback can arrive (:doc:`interface`, Tables).

@@ -29,6 +29,7 @@ const
   FLAG_BEFORE_RECYCLE: true;
   ACCESS_WAITS_PENDING: true;
   HEAD_HELD_FOR_ACCESS: true;
+  HEAD_HELD_WHEN_DUE: true;
 
   -- false puts back a missing issue after a test whose recycle is pending,
   -- which the issue check must catch
@@ -467,9 +468,11 @@ begin
   if queue_count > 0 then
     head := queue[0];
 
-    -- A head that may test is held while a table access is ready. Before
-    -- the first flag only a flagged head may test.
+    -- A head that may test is held while a table access is ready, in a
+    -- cycle in which a pending recycle falls due and in the access's own
+    -- cycle. Before the first flag only a flagged head may test.
     head_held := HEAD_HELD_FOR_ACCESS & access_ready
+                 & ((HEAD_HELD_WHEN_DUE & line[0].valid) | !had_pending)
                  & (head.flag | flag_written);
     if head_held & !bank_written[head.path] then
       cover "feedback head held for a table access" true;

@@ -8,9 +8,9 @@ out=$root/build/model
 limit=300
 threads=2
 
-for tool in rumur gcc timeout; do
+for tool in rumur gcc timeout python3; do
     if ! command -v "$tool" > /dev/null; then
-        echo "run_models: $tool not found (apt-get install rumur gcc)" >&2
+        echo "run_models: $tool not found (apt-get install rumur gcc python3)" >&2
         exit 1
     fi
 done
@@ -133,8 +133,37 @@ run pipeline_access_beside_test rqpg_pipeline_final.m off 1 \
 run pipeline_access_waits_queue rqpg_pipeline_final.m off 1 \
     "table access waits more than three cycles" \
     ACCESS_IGNORES_QUEUE=false HEAD_HELD_FOR_ACCESS=false
+run pipeline_access_no_due_hold rqpg_pipeline_final.m off 1 \
+    "table access waits more than three cycles" HEAD_HELD_WHEN_DUE=false
 run pipeline_issue_gap rqpg_pipeline_final.m off 1 \
     "issue suppressed by recycling" ISSUE_IGNORES_RECYCLING=false
+
+# feedback queue of the final revision with table accesses, then with the
+# head held in every ready cycle and its operands dropped at the access
+queue() {
+    local name=$1 expect=$2
+    shift 2
+    local status=0 start=$SECONDS
+    timeout "$limit" python3 "$root/model/feedback_queue.py" "$@" > "$out/$name.log" 2>&1 || status=$?
+    local verdict
+    if [ "$status" -eq 124 ]; then
+        verdict="FAIL (time-out after $limit s)"
+    elif [ "$expect" = pass ] && [ "$status" -eq 0 ] && tail -n 1 "$out/$name.log" | grep -qx PASS; then
+        verdict=pass
+    elif [ "$expect" = fail ] && [ "$status" -eq 1 ] && grep -q "^FAIL: " "$out/$name.log"; then
+        verdict="fails as expected"
+    else
+        verdict="FAIL (exit $status, see $out/$name.log)"
+    fi
+    echo "$name: $verdict, $(grep -h 'delay\|occupancy' "$out/$name.log" | tr '\n' ' ')$((SECONDS - start)) s"
+    case $verdict in
+        FAIL*) failures=$((failures + 1)) ;;
+    esac
+}
+
+queue feedback_queue pass
+queue feedback_queue_first_flag pass --miss
+queue feedback_queue_held_access fail --hold-while-ready --drop-at-access
 
 if [ "$failures" -ne 0 ]; then
     echo "run_models: $failures run(s) failed"
