@@ -121,8 +121,9 @@ feedback write   a flagged word or a write to a marked path tests acked against 
 pending recycle  made 3 cycles after its test, with no bank write
 marks            a flagged write sets its mark before a recycle in the same cycle clears it
 table access     ready in every cycle in which cycles 1 to 3 hold no segment. While it is ready, a flagged head,
-                 and any head once a flagged word has been written, is held. It acts in the first ready cycle
-                 with no recycle pending, a path bank write in one with its bank free
+                 and any head once a flagged word has been written, is held in a cycle in which a pending recycle
+                 falls due and in the access's own cycle. It acts in the first ready cycle with no recycle
+                 pending, a path bank write in one with its bank free
 ===============  ==============================================================================================
 
 ================  =====  ==================================================================================
@@ -139,7 +140,7 @@ ACCESSES          1      table access in a run (PSN write, path word low write o
 RECYCLE_DELAY     3      cycles from a passing test to its pending recycle
 ================  =====  ==================================================================================
 
-Ten more constants, all true as written, each remove one rule for a negative run: MARK_BYPASS, IMMEDIATE_WAITS, WRITE_BACK_CANCELS, FAILED_TEST_CANCELS, PENDING_ABSORBS_PASS, DUE_RECYCLE_FIRST, RESET_IN_FEEDBACK_WRITE, FLAG_BEFORE_RECYCLE, ACCESS_WAITS_PENDING and HEAD_HELD_FOR_ACCESS.
+Eleven more constants, all true as written, each remove one rule for a negative run: MARK_BYPASS, IMMEDIATE_WAITS, WRITE_BACK_CANCELS, FAILED_TEST_CANCELS, PENDING_ABSORBS_PASS, DUE_RECYCLE_FIRST, RESET_IN_FEEDBACK_WRITE, FLAG_BEFORE_RECYCLE, ACCESS_WAITS_PENDING, HEAD_HELD_FOR_ACCESS and HEAD_HELD_WHEN_DUE.
 ISSUE_IGNORES_RECYCLING and ACCESS_IGNORES_QUEUE, also true as written, work the other way.
 When false, the first puts back the earlier revision's missing issue in the cycle after a test whose recycle went pending, to show that the issue check catches a stall of that kind.
 The second puts back the earlier rule under which a table access, once a flagged word had been written or was inside, also waited while the feedback queue or its input register held a word. It is run with HEAD_HELD_FOR_ACCESS false, as that rule was.
@@ -161,18 +162,23 @@ A pending recycle that a failing test cancels leaves the sequence at zero, becau
 Cover statements make the run reach a segment waiting with every path of its slot marked, a recycle at its feedback write, a pending recycle with a segment on the path in selection, a pending recycle made, one cancelled by a write-back and one by a failing test, a pass while a recycle of the path is pending, two recycles pending, a due recycle that defers a pass, a flagged write to a path in its recycle cycle, a mark set and another cleared in one cycle, a feedback head held for a table access, and a table access waiting for a pending recycle and waiting three cycles.
 
 The model leaves out cwnd and headroom, the offset values (the message model checks the new offset, and this model the write port of QP context B), path enables and discards, the header and payload stages, the feedback rate contract and so the queue bound, and counter wrap.
-It also leaves out the read of the test operands. The test uses the sent stored at the start of its cycle, and the feedback head writes in any cycle in which its bank is free, without the wait of up to one cycle for its operands. The read ahead, its update from the write-back register and from the recycle, the kept copy and the head's wait are checked only by the bench, and so is the new read that a held head waits for after a table access drops its operands.
+It also leaves out the read of the test operands. The test uses the sent stored at the start of its cycle, and the feedback head writes in any cycle in which its bank is free, without the wait of up to one cycle for its operands. The read ahead, its update from the write-back register, the recycle and table writes, the kept copy and the head's wait are checked only by the bench.
 
-The hold keeps a head for up to four cycles, the three of the wait and the cycle of the access.
 A head that has just waited for a selection write on its bank and is then held leaves two cycles without a feedback write, and three words arriving in three cycles overflow a queue of two entries, so pipeline_final_three_words uses three.
-The argument of :doc:`spec`, Feedback queue sizing, that a word is written in any two consecutive cycles with a word queued, therefore does not hold while a table access is ready.
+
+Feedback queue
+~~~~~~~~~~~~~~
+
+The pipeline model leaves out the feedback contract, so the queue bound of the final revision with table accesses is found by a separate exhaustive search (model/feedback_queue.py).
+Its state is a queue that always holds a word after the first flagged write, so that every head needs its operands: whether the head has them, the four selection stages, the phase of a table access and the cycles since the last one, the pending recycles falling due in 0, 1 and 2 cycles, and, with ``--miss``, one extra cycle without operands as a flagged word that merges before the first flagged write can cause.
+In every cycle the search takes every choice: a segment issued or not (two cycles apart, none while a table request is held), a write-back on the head's bank or another, a table request once the spacing allows, a passing test that arms a pending recycle, and cancels. From the fewest writes in any window of L cycles it gives the longest delay from arrival to write (the k-th word of a busy period is written once the fewest writes reach k) and the largest occupancy under the contract.
+It fails when a word could wait more than 24 cycles or the queue could hold more than 8 entries.
 
 Results
 -------
 
 Times are wall-clock times of one run of scripts/run_models.sh (``make model``) on the development machine (15 cores, shared with other work at a load of about 6), with two threads for the full runs.
-The rule change on table accesses added 589,393 states to pipeline_final, which had 18,546,447 before.
-A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_access_while_pending and pipeline_access_beside_test that is a register write of a path word beside a recycle, which clears two marks in one cycle, and in pipeline_access_waits_queue a second feedback word after a flagged one.
+A negative run of the final pipeline model reports the first error on its shortest path. In pipeline_access_while_pending and pipeline_access_beside_test that is a register write of a path word beside a recycle, which clears two marks in one cycle, in pipeline_access_waits_queue a second feedback word after a flagged one, and in pipeline_access_no_due_hold a pass in the cycle in which a pending recycle falls due, which arms another while the access waits.
 
 ===============================  ================================================  ==========  ======  ==============================================
 run                              change from the model as written                  states      time    result
@@ -187,28 +193,33 @@ messages_byte_units              acked counted in bytes rounded down            
 pipeline                         none                                              925,528     4 s     no error
 pipeline_no_forward_three        no forwarding from the hold register              14,210      0 s     PSN misses an earlier segment of the slot
 pipeline_resume_early            issue resumes in the cycle of the table write     235         0 s     PSN misses an earlier segment of the slot
-pipeline_final                   none (final revision's file)                      19,135,840  174 s   no error
-pipeline_final_three_words       FEEDBACK_WORDS = 3, SEGMENTS = 2,                 13,829,954  129 s   no error
+pipeline_final                   none (final revision's file)                      19,127,800  179 s   no error
+pipeline_final_three_words       FEEDBACK_WORDS = 3, SEGMENTS = 2,                 13,754,898  130 s   no error
                                  FEEDBACK_DEPTH = 3
-pipeline_no_mark_bypass          issue decision without the mark of its cycle      1,642,668   16 s    segment takes a path marked before its cycle 0
+pipeline_no_mark_bypass          issue decision without the mark of its cycle      1,643,148   16 s    segment takes a path marked before its cycle 0
 pipeline_recycle_early           pending recycle in f + 2                          46,716      1 s     recycle under a segment in selection
 pipeline_immediate_in_selection  recycle in f with a segment in cycles 0 to 2      389         0 s     recycle under a segment in selection
-pipeline_no_write_back_cancel    a write-back leaves the pending recycle           24,247      1 s     sequence wrong after a write
-pipeline_no_failed_test_cancel   a failing test leaves the pending recycle,        1,632,461   26 s    recycle before every packet on the path is
+pipeline_no_write_back_cancel    a write-back leaves the pending recycle           24,247      0 s     sequence wrong after a write
+pipeline_no_failed_test_cancel   a failing test leaves the pending recycle,        1,633,165   28 s    recycle before every packet on the path is
                                  SEGMENTS = 2                                                          acknowledged
 pipeline_second_pending          a pass while a recycle is pending arms another    18,075      0 s     two recycles pending for one path
-pipeline_two_recycles            a pass recycles at once beside a due recycle      122,022     2 s     two recycles meet on QP context B
-pipeline_reset_at_recycle        the recycle writes the sequence reset itself      105,222     2 s     two writers on one bank write port
+pipeline_two_recycles            a pass recycles at once beside a due recycle      122,022     1 s     two recycles meet on QP context B
+pipeline_reset_at_recycle        the recycle writes the sequence reset itself      105,222     1 s     two writers on one bank write port
 pipeline_flag_after_recycle      a flag written in a recycle cycle keeps its mark  319         0 s     drained marked path with no recycle pending
-pipeline_access_while_pending    table access while a recycle is pending           121,509     1 s     two clears of the mark table in one cycle
+pipeline_access_while_pending    table access while a recycle is pending           121,509     2 s     two clears of the mark table in one cycle
 pipeline_access_beside_test      no feedback head held for a ready access          1,423       0 s     two clears of the mark table in one cycle
 pipeline_access_waits_queue      access waits for an empty feedback queue after    47,437      0 s     table access still waiting in its fourth ready
                                  a flag, no head held                                                  cycle
+pipeline_access_no_due_hold      head held only in the access's own cycle          3,133,578   33 s    table access waits more than three cycles
 pipeline_issue_gap               no issue in the cycle after a recycle goes        22,686      0 s     issue suppressed by recycling
                                  pending
+feedback_queue                   queue search, accesses 44 cycles apart            2,109       4 s     at most 12 cycles and 6 entries
+feedback_queue_first_flag        one extra cycle without operands (--miss)         \-          11 s    at most 14 cycles and 7 entries
+feedback_queue_held_access       head held in every ready cycle and operands       \-          4 s     15 entries, over the 8 of the queue
+                                 dropped at the access
 ===============================  ================================================  ==========  ======  ==============================================
 
-The whole script took 8 minutes 56 s with a peak of 1.6 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words.
+The whole script took 10 minutes 7 s with a peak of 1.6 GB, most of it in messages_final, pipeline_final and pipeline_final_three_words.
 
 Rules settled by the models
 ---------------------------
@@ -268,7 +279,7 @@ The mark table takes one set and one clear in a cycle, and both take effect when
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the recycled path's own offset included. At least eight values are always free, ten with NUM_PATHS = 6.
 A rule that excluded only the other paths' offsets would give a path its old offset back, and with it the same route in the fabric (messages_old_offset).
 
-A table access is ready in every cycle in which cycles 1 to 3 hold no segment (`Table accesses`_). While it is ready, a feedback head that may test (a flagged head, or any head once a flagged word has been written) is held, and the access acts in the first ready cycle in which no recycle is pending. No recycle is armed while it waits, so it waits at most three cycles, and every test and recycle that has started comes before it.
+A table access is ready in every cycle in which cycles 1 to 3 hold no segment (`Table accesses`_). While it is ready, a feedback head that may test (a flagged head, or any head once a flagged word has been written) is held in a cycle in which a pending recycle falls due and in the access's own cycle, and the access acts in the first ready cycle in which no recycle is pending. Selection has drained, so a test in any other cycle recycles at once and no recycle is armed while the access waits, which is at most three cycles, and every test and recycle that has started comes before it. Holding the head only in the access's own cycle (pipeline_access_no_due_hold) lets a pass in the cycle in which a pending recycle falls due arm another behind it, and the access waits longer. Holding it in every ready cycle costs the queue a write at every access, which overflows it under feedback at the contract's rate (feedback_queue_held_access).
 Without the hold (pipeline_access_beside_test), a register write of a path word clears a mark in the cycle of the recycle made by the head's test, and without the wait for pending recycles (pipeline_access_while_pending) in the cycle of a recycle that falls due. The mark table cannot take either. With the table request limited to QP context B writes, the same two runs end with the register write and the recycle on the write port of QP context B. With it limited to path word reads, the run without the hold ends on the wait check instead, because a head that is not held arms a new recycle while the access waits.
 Under the earlier rule the access also waited, once a flagged word had been seen, until the feedback queue and its input register were empty. Words that keep arriving then hold it back, and since a table request stops issue, no packet leaves. With its two words the model keeps the access waiting in its fourth ready cycle with no recycle pending (pipeline_access_waits_queue). A wait without end needs words without end, which a finite run cannot show.
 A register write to either half of a path word clears that path's mark without assigning a new offset, and since no recycle is then pending, none is cancelled.

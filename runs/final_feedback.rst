@@ -1,0 +1,69 @@
+Final revision: feedback lost under recycling, and the drain test at the feedback write
+=======================================================================================
+
+Three directed runs were added to the final revision's bench from the interface specification (Feedback, Performance) and run on the final RTL of commit 625a128. All three failed, and the base revision is not affected, since it has no recycling.
+
+=====================================  ==========================================================  ======================================
+run (bench seed)                       final RTL of 625a128                                        final RTL of 7fd26db
+=====================================  ==========================================================  ======================================
+recycle_feedback_contract (15)         FB_DROP_COUNT 4 after 32 words within the contract, 2 of    FB_DROP_COUNT 0, every path word holds
+                                       16 path words without their last word                       its last word, every path recycled
+                                                                                                   twice
+recycle_drain_stop (19)                FB_DROP_COUNT 6, 6 paths never recycled, 14 of 24 SENDs     every word written, all 24 paths
+                                       left within 4,000 cycles, wqe_ready low                     recycled, all 24 SENDs leave
+recycle_packet_rate (17)               500 packets in 1,147 cycles (392.4 Mpps), a flagged word    500 packets in 1,000 cycles (450.045
+                                       every 4 cycles                                              Mpps)
+=====================================  ==========================================================  ======================================
+
+The bench's figure for the rate run differs from the 1,276 cycles first seen for the same case. Over 40 seeds the earlier RTL took 1,106 to 1,166 cycles, and with one word every 6 cycles or more it took 1,000.
+
+Cause
+-----
+
+A feedback write to a marked path while a segment was in cycles 0 to 3 armed a retest four cycles later. The retest suppressed the issue in f + 1 and f + 3, took a write cycle of the bank of its own, and held any flagged feedback head in its cycle.
+With every segment on path 0, selection writes bank 0 in every other cycle, and the free cycles of bank 0 alternated between feedback writes and retests. The queue then wrote one word in four cycles against arrivals of up to one in two, and the eight entries overflowed.
+The lost words were acknowledgements, so their paths stayed marked with one unit outstanding, and a SEND of such a slot waited at the head of selection for good.
+The specification's derivation held only while at most three retests fell into one busy period of the queue, which the feedback contract does not limit, and each armed retest cost one issue cycle.
+
+Fix
+---
+
+The drain test is now made at every feedback write to a marked path, against the sent stored at the start of that cycle, and a pass resets the path sequence inside the feedback write itself (rqpg_recycle, rqpg_path_select).
+The recycle (the new offset in QP context B and the mark cleared) is made in the same cycle when no segment is in cycles 0 to 2, and otherwise three cycles later, once those segments have written back. A write-back of the path in between cancels it and restores the sequence, and so does a later test of the path that fails.
+The operands of the test are read for the next head in any cycle without a segment in cycle 0 and kept up to date, so a head waits at most one cycle for them, and the mark table takes a set and a clear in one cycle.
+No issue is suppressed and the recycling logic takes no bank write cycle, so the queue keeps the base revision's bound of one write in any two cycles (specification, Feedback queue sizing), and the packet rate is that of the base revision.
+
+A review of the new rules found that a table access waited until the feedback queue and its input register were empty once a flag had been seen. Feedback at one word every other cycle never leaves both empty, so the access never started, and because a table request stops the segmenter, no packet left either. A ready access now waits only for the recycles already pending, and holds a head that may test only in a cycle in which one of them falls due and in its own cycle (commits f548e49 and cb8b23e). The first of the two held the head in every ready cycle and dropped the kept operands at the access, and a search of the queue's service (model/feedback_queue.py) showed that with segments alternating with the reads the queue has no write to spare, so every access lost a write and the eight entries overflowed at accesses 44 cycles apart. With the second the search gives at most 12 cycles from arrival to write and 6 entries.
+
+Two further changes followed the first placement and the pipeline model. QP context B's write port and the mark rows are selected by the table access, which never meets a recycle, rather than by the late recycle decision (commit f12c0ed), and a pending recycle whose path is written back leaves the line at once, as the specification has it (commit 7fd26db).
+
+Checks
+------
+
+================================================  ============================================================================
+check                                             result
+================================================  ============================================================================
+sign-off's bench check, final revision, -j 4      the twelve runs pass on the RTL of 7fd26db, the three new runs among them
+                                                  (16 of 16 items, 105 s). The three new runs fail on the RTL of 625a128
+make model (scripts/run_models.sh), 3 threads     24 runs as expected in 9 min 25 s with a peak of 1.6 GB: pipeline_final
+                                                  18,546,447 states without error, and eleven negative runs of the final
+                                                  pipeline model, each ending with the error of the rule it removes
+                                                  (Protocol models, Results)
+================================================  ============================================================================
+
+The bench cannot see when a word is written, since table reads wait until the feedback queue is empty, so the 24-cycle bound is checked only through the values written. The words of the three new runs are kept out of the reference model, whose admissible orders grow with every open flagged word, and each run checks its outcome against the specification's values itself. The pipeline model leaves out the read of the test operands and the head's wait for it, so the queue bound of the final revision rests on the derivation and these bench runs.
+
+Synthesis and placement
+-----------------------
+
+``make final-place`` at 7fd26db in the frozen outline, macro places and pins:
+
+==========================================  ===============  ===============
+figure                                      RTL of a15e064   RTL of 7fd26db
+==========================================  ===============  ===============
+cells after synthesis                       73,596           76,170
+flops on scan chains                        16,610           16,717
+utilization (design review R11 basis)       46.41%           46.87%
+==========================================  ===============  ===============
+
+The 2,574 added cells lie mostly in the mark table, whose 768 flops now take a set and a clear in one cycle through two slot decoders, and in the kept operands and the line of pending recycles. The floorplan check passes at a ceiling of 48%.
