@@ -53,17 +53,29 @@ make model (scripts/run_models.sh), 3 threads     24 runs as expected in 9 min 2
 
 The bench cannot see when a word is written, since table reads wait until the feedback queue is empty, so the 24-cycle bound is checked only through the values written. The words of the three new runs are kept out of the reference model, whose admissible orders grow with every open flagged word, and each run checks its outcome against the specification's values itself. The pipeline model leaves out the read of the test operands and the head's wait for it, so the queue bound of the final revision rests on the derivation and these bench runs.
 
-Synthesis and placement
------------------------
+Synthesis, placement, tree and global route
+-------------------------------------------
 
-``make final-place`` at 7fd26db in the frozen outline, macro places and pins:
+``make final-place`` and ``make final-route-global`` at cb8b23e (8 threads), in the frozen outline, macro places and pins, from an empty build folder:
 
 ==========================================  ===============  ===============
-figure                                      RTL of a15e064   RTL of 7fd26db
+figure                                      RTL of a15e064   RTL of cb8b23e
 ==========================================  ===============  ===============
-cells after synthesis                       73,596           76,170
-flops on scan chains                        16,610           16,717
-utilization (design review R11 basis)       46.41%           46.87%
+cells after synthesis (sign-off's size)     73,596           76,433
+flops on scan chains                        16,610           16,715
+utilization (design review R11 basis)       46.41%           46.94%
+placed setup / hold at SS / FF, ideal       -9.0 / +0.3      +51.7 / +0.3
+clock latency at SS (ps)                    427 to 567       460 to 589
+port register offset, SS / FF (ps)          19.3 / 13.2      32.1 / 24.0
+hold buffers at the tree                    1,901            2,002
+setup / hold after the tree (ps)            +0.2 / +4.4      -6.3 / +4.3
+hold buffers at global route                321              279
+setup / hold after global route (ps)        -11.2 / +5.0     +0.2 / +4.9
+global-route overflow                       0                0
 ==========================================  ===============  ===============
 
-The 2,574 added cells lie mostly in the mark table, whose 768 flops now take a set and a clear in one cycle through two slot decoders, and in the kept operands and the line of pending recycles. The floorplan check passes at a ceiling of 48%.
+The left column is the first build of the final revision (runs/final_placement.rst), whose tree stage later had its scan re-stitch fixed. The equivalence gate of make passed on the tree's and the global route's databases.
+The added cells are expected mostly in the mark table, whose 768 flops now take a set and a clear in one cycle through two slot decoders, and in the kept operands and the line of pending recycles. The count of each unit was not read, because synthesis is flat. Synthesis of the intermediate RTL gave between 75,763 and 77,268 cells for small changes, so a few hundred cells of the difference are the mapper's spread.
+The worst setup path after the tree runs from the feedback head's path through the bank write select into a write-data pin of path bank 1, through two hold buffers of the macro hold margin (218 ps). Global routing's repair closed it.
+
+Sign-off's placement, macros and frozen checks pass on the global route's database against the base revision's placed database of the same session, which has the same pins and outline as its routed one (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros -D layout=route_global -D base_layout=placed``), and its size check reads 76,433 cells. The detailed route was started from this database at 14 threads and had not ended when these figures were taken, so the final revision has no routed layout, ECO round, sign-off run or project check on this RTL yet.
