@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision is placed in the same outline, pins and macro places at 46.41% utilization against its limit of 48% (runs/final_placement.rst). Its routed layout and first ECO round (runs/final_route.rst) carry a fault of the clock-tree stage: the scan re-stitch moved a slew buffer with the end of a scan chain, and with it four functional loads of u_feedback.capture_cwnd[10], so the first full sign-off run of the final revision (`signoff run signoff/rqpg_final.toml -D layout=eco`, runs/final_equivalence.rst) fails equiv, rtl and gate-level simulation, while routing, DRC and LVS pass. flow/scan_restitch.tcl is fixed, and the final revision was built again from the tree stage, whose stages now give the macro clock pins their setup uncertainty; equiv passes on its tree and global route, and make now runs that check after both stages. Its new detailed route (`make final-route` at 004c99e, runs/final_route.rst) ended with four violations against the rails for the first ECO round to route again, and on sign-off's extraction reads setup +3.9 ps at SS and hold -17.1 ps at FF, against -22.0 ps and -20.4 ps for the first tree's route. Its first ECO round (`make final-eco` at d9aa25b) routed clean in seven passes without DRT-1231 and reads setup +4.1 ps and hold -1.7 ps on its own extraction, with no clock pin over 64 ps at SS; equiv passes on it. Sign-off's parasitics, slack, clocks and electrical checks alone on that layout fail only hold, at 3 of 35,857 endpoints at FF by at most 1.7 ps, with setup +4.1 ps at SS, no slew or capacitance miss, register clock pins at most 50.0 ps at TT and the port registers within 27.0 ps; the other checks were not run on it. Its second, flavor and fourth rounds, sign-off and views have not run to an end. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route was started and had not ended at this commit, and its ECO rounds, sign-off, project checks and views have not run on it. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -22,15 +22,15 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | setup and hold after the clock tree | slack >= 0 | +0.1 ps setup, +4.4 ps hold in func (placement parasitics), 1,766 hold buffers | runs/clock_tree_slew.rst | 837261d |
 | setup and hold after global routing | slack >= 0 | -2.2 ps setup (one endpoint), +4.7 ps hold after 460 hold buffers for 173 misses (global-route parasitics) | runs/clock_tree_slew.rst | 837261d |
 | setup and hold, routed, sign-off | slack >= 0 in func and shift at SS, TT and FF | fourth ECO round of the layout of 837261d: setup +17.8 ps at SS (func; +838 ps in shift), hold +6.1 ps at FF, +13.2 ps at TT and +17.8 ps at SS, both modes, met. Third round +3.2 ps and -6.8 ps, second +12.7 ps and -6.8 ps, first +2.7 ps and -13.2 ps. Layout of 6ffb5f1: setup +3.8 ps, hold -12.7 ps | runs/eco_fourth.rst, runs/signoff.csv, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9b94827, 9e2c143, 6ffb5f1 |
-| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.4 ps at SS, 37.3 ps at TT, 30.8 ps at FF after the fourth ECO round, sign-off's clocks check (50.5 ps after the third, 50.1 ps after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed. Final revision, first ECO round of the rebuilt tree: 27.0 ps at SS, 25.0 ps at TT, 23.3 ps at FF (sign-off's clocks check alone), within the aim | runs/eco_fourth.rst, runs/route_fourth.rst, runs/final_route.rst | 4fb02b3, 1da6ee4, 9e2c143, 837261d, d9aa25b |
-| path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision +150.0 ps and +249.2 ps, its mark term +723.2 ps | runs/final_placement.rst | a15e064 |
+| port registers against the mean clock arrival | within 5% of the period (55.6 ps) | 50.4 ps at SS, 37.3 ps at TT, 30.8 ps at FF after the fourth ECO round, sign-off's clocks check (50.5 ps after the third, 50.1 ps after the first, 40.6 ps before any ECO, 55.4 ps on the layout of 6ffb5f1); the 40 ps aim is missed. Final revision: 32.1 ps at SS and 24.0 ps at FF after the tree of the mended RTL, placement parasitics (runs/final_feedback.rst, cb8b23e); on the earlier RTL its first ECO round read 27.0 ps at SS, 25.0 ps at TT, 23.3 ps at FF (sign-off's clocks check alone) | runs/eco_fourth.rst, runs/route_fourth.rst, runs/final_route.rst | 4fb02b3, 1da6ee4, 9e2c143, 837261d, d9aa25b |
+| path-select loop (design review R9) | within the period | +213.2 ps (cycle 1), +250.1 ps (cycle 2), placed; final revision on its earlier RTL +150.0 ps and +249.2 ps, its mark term +723.2 ps; not read on the mended RTL | runs/final_placement.rst | a15e064 |
 | packet rate | 450 Mpps | 450.05 Mpps (bench_packet_mpps) | bench, +test=packet_rate | 808020a |
 | payload rate at MTU 4096 | 400 Gb/s | 450.63 Gb/s (bench_payload_gbps) | bench, +test=workload | 808020a |
 | payload rate at MTU 1024 | 400 Gb/s | 416.04 Gb/s | bench, +test=small_mtu | 808020a |
 | latency, idle block | 10 cycles from path selection | 12 cycles from the WQE transfer, of which 9 from path selection | bench, +test=lengths | 808020a |
-| size | about 46,000 cells (the customer's estimate) | 68,057 cells at NUM_PATHS = 6, against the corrected plan of about 68,000 cells (architecture, Targets), which the size limit doubles to 136,000; the final revision 73,596 cells (+8.1%) | runs/synthesis_trial.rst, runs/final_placement.rst | a17e284, a15e064 |
+| size | about 46,000 cells (the customer's estimate) | 68,057 cells at NUM_PATHS = 6, against the corrected plan of about 68,000 cells (architecture, Targets), which the size limit doubles to 136,000; the final revision 76,433 cells (+12.3%) on the mended RTL of cb8b23e (sign-off's size check; 73,596 on its earlier RTL) | runs/synthesis_trial.rst, runs/final_feedback.rst, runs/final_placement.rst | a17e284, cb8b23e, a15e064 |
 | utilization, base revision | 44% set the outline at RTL freeze | 43.95% at freeze in a 299.376 x 149.04 um core (die 303.696 x 153.36 um, 46,575 um2); 44.07% at density 0.45 in the same outline, reported on the design review R11 basis | runs/rtl_freeze.rst, runs/clock_tree_slew.rst | 892c129, 837261d |
-| utilization, final revision | at most 48% | 46.41%, placed in the base outline | runs/final_placement.rst | a15e064 |
+| utilization, final revision | at most 48% | 46.94% on the mended RTL, placed in the base outline, floorplan check passes; sign-off's frozen, placement and macros checks pass on its global route against the base revision's pins and outline (46.41% on the earlier RTL) | runs/final_feedback.rst, runs/final_placement.rst | cb8b23e, a15e064 |
 | die area | at most 46,575 um2 | 46,575 um2 (303.696 x 153.36 um), held by the floorplan check | runs/rtl_freeze.rst | 892c129 |
 | SLVT share | at most 32% of cells | 4.06%, fourth ECO round's layout (make check-vt-share) | runs/eco_fourth.rst | 4fb02b3 |
 | static IR drop | 3% per rail | 1.93% VDD and 0.64% VSS, fourth ECO round's layout, sign-off's ir with the bumps as sources and workload activity | runs/eco_fourth.rst | 4fb02b3 |
@@ -40,13 +40,13 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final's sign-off run at -j 2 beside the detailed route (13 min 1 s; -j 4 ran the compilers out of memory beside an ECO route that held 46 GB): bench, coverage and mutants pass, lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable); the same figures as the run of 58f14b8 before the model's 12-cycle bound for every word | 6a5a492, 58f14b8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout, the final revision's first ECO round SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_equivalence.rst | 4fb02b3, 7aa88ea |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision has no sign-off run on its mended RTL; on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_equivalence.rst | 4fb02b3, 7aa88ea |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the fourth ECO round: detailed routing with no violation, the GDS, a full sign-off run in which every check passes, every project check (four-state, SLVT, utilization, scan shift, clock-tree slew and floorplan), and the hand-off views (`make views-files`). Design review R8 to R11 name the runs that cover them. For the final revision: the specification and pipeline model of recycling, the RTL, reference model and bench patches with all twelve final runs passing on its RTL and every recycling run failing on the base RTL, a random recycling run over 16 slots with close words and no cap on marks, with mutants 30 of 30 and 19 of 20, and its placement in the base outline at 46.41%. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
+Closed: the interface specification, the protocol models (make model) with the final revision's pipeline model, the RTL of every unit, the testbench with twelve runs that pass on the RTL, line and branch coverage, the mutants bars and the proof for the one survivor, constraints for func and shift with a clock-path slew limit, synthesis (rerun only when its inputs' content changes; a clean clone of 452fd99 gave the same netlist and placed database byte for byte), floorplan, pin file, power grid, scan replacement and stitching, placement, the clock tree built to the slew limit with the port registers within 19.3 ps, hold repaired at global route, global routing with no overflow, RTL freeze and the outline, the hand-off views of the routed layout of 837261d before any ECO, and on the layout of 6ffb5f1: detailed routing with no violation after two ECO stages, fill and the GDS, and a full sign-off run in which the grid, IR drop, power, placement, macros, equivalence, gate-level simulation, crossings, constraints, bench, routing, DRC and LVS checks pass. On the layout of the current scripts after the fourth ECO round: detailed routing with no violation, the GDS, a full sign-off run in which every check passes, every project check (four-state, SLVT, utilization, scan shift, clock-tree slew and floorplan), and the hand-off views (`make views-files`). Design review R8 to R11 name the runs that cover them. For the final revision: the specification, the pipeline model and the feedback queue search of recycling with the drain test at the feedback write, the RTL, reference model and bench patches with all twelve final runs passing on the mended RTL, among them the feedback, drain, rate and register-access runs that failed on the earlier RTL, a random recycling run over 16 slots with close words and no cap on marks, and its placement, tree and global route in the base outline at 46.94% with setup +0.2 ps and hold +4.9 ps. CI runs the final revision as a second job. doc/integration.rst gives the chip team the pins, clocks, resets, budgets, scan chains with their lengths, power and bump pattern with the macro power basis, the differences between the revisions and the views.
 
 Open:
 
@@ -54,9 +54,11 @@ Open:
 * The base revision's port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at (the final revision's first ECO round of its rebuilt tree reads 27.0 ps). The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * The base revision's stages from the clock tree on time the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. Its ECO rounds give it back, and sign-off is not affected. The final revision's tree and global-route stages give it back too (flow/macro_setup.tcl, MACRO_SETUP_UNCERTAINTY=1 in eco/final.mk), after a trial on its placement moved the worst setup slack at global route from -18.0 ps to +23.7 ps on the same timing script (runs/macro_uncertainty_trial.rst). The base revision's signed-off layout was built without it, and turning it on there rebuilds that layout from the tree.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's ECO rounds, sign-off and views, and release 1.0. The tree and global-route stages have been run again with the fixed scan re-stitch, and equiv passes on both databases (runs/final_equivalence.rst). The detailed route of that tree took 4 hours 15 minutes (router 4 hours 7 minutes, 42.5 GB peak) and left four violations against the rails; sign-off's extraction reads setup +3.9 ps and hold -17.1 ps on it, with 30 clock pins over 64 ps at SS (runs/final_route.rst). A first ECO round that left the scan enable nets' wires (2,503 nets routed again, 10,302 violations at 90% of the first pass) stopped with DRT-1231 on the SE pin of a scan flop whose net it no longer routed again, and the machine's runs ended during the stage's restart. On the routed layout every scan enable net meets some SE pin across a gcell line from the pin's preferred access point, so the final revision's first round routes them all again (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk). That round (3,101 nets) routed clean in seven passes, 23,859 violations after the first, with a router time of 3 hours 50 minutes and a 45.3 GB peak at 14 threads, and reads setup +4.1 ps (TNS 0) and hold -1.7 ps on its own extraction with no clock pin over 64 ps at SS (runs/final_route.rst); sign-off has not judged it. The second round started on it, and 50 minutes into its first pass it stopped with DRT-1231 at the same SE pin, on the wire that the first round had routed afresh; the stage restarted its router, which is not expected to end within the machine's run window, and the cell goes on a list for the later rounds. The earlier detailed route took 4 hours 3 minutes and the first ECO round's router 3 hours 47 minutes with a 45.8 GB peak, because the router's first three passes build, check and hold every tile even for a few changed nets, and two routes do not fit side by side in 47 GB. A second round started at 8 threads would not have ended within the machine's run window, and 14 threads ran the first 40% of its first pass only about 7% faster, with the same memory, so the final revision's second and fourth rounds are set to 14 threads (THREADS_eco_hold and THREADS_eco_fix in eco/final.mk).
+* The final revision's layout of the mended RTL: its detailed route (about four hours at 14 threads, and the router's 42 to 46 GB allow one route at a time), its ECO rounds, sign-off, project checks and views, and release 1.0. On the earlier RTL the detailed route of the rebuilt tree left four violations against the rails, with setup +3.9 ps and hold -17.1 ps on sign-off's extraction, and its first ECO round, which routes every scan enable net again (ECO_SCAN_ENABLE_REROUTE=1 in eco/final.mk) after a round that kept their wires stopped with DRT-1231, routed clean with setup +4.1 ps and hold -1.7 ps, 3 endpoints at FF (runs/final_route.rst). A second round on it met DRT-1231 at the same SE pin of u_path_select.sent_next_2[5][11] and did not end within the machine's run window; the list of cells for the later rounds that would route that pin again has not been written.
+* The final revision's feedback runs recycle_feedback_contract, recycle_drain_stop and recycle_packet_rate keep their words out of the reference model, whose admissible orders grow with every open flagged word, and check their outcome against the specification's values themselves. The bench cannot see when a word is written, so the 24-cycle bound is checked only through the values written, and the queue bound of the final revision rests on the specification's derivation and these runs, since the pipeline model leaves out the operand read.
+* The specification's new offset is the lowest value that the slot's paths do not hold. It meets the requirement of an offset unlike the slot's other paths, but a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A rule that rotates through the free values would need a 4-bit pointer for each slot and has not been built. A read-modify-write of the offsets in QP context B around a recycle undoes it, which the interface specification forbids.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. The first slot of each hot pair is held. Its flags leave packets outstanding, and its drains wait until every enabled path of it is marked in every admissible state of the model and the block has stopped. In the bench's draw (seed 21) each of the eight held slots had all six paths marked at once and was drained while the block waited, and the run fails if no slot gets there.
-* The reference model follows the feedback queue's order with its merges, makes each drain test at its write or as a retest before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the test at the write and the retest, and it counts only words of recycling paths against the retest's four cycles. A word of a recycling path counts before a packet only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, and the retest it arms only from 16 cycles, as the pipeline table gives. Each word is written within 24 cycles, so it must count before a segment whose cycle 0 can come no earlier than 25 cycles after the word's arrival, or 29 cycles for its retest. That earliest cycle 0 is three cycles after the WQE's transfer and two after the segment before. A later word merges into a queued entry only when it arrives at least two cycles before that entry's latest write. Three directed recycling runs and the random run show a word at exactly 12 cycles. No run shows a retest at 16 cycles, and the bounds on what must count were not probed. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
+* The reference model follows the feedback queue's order with its merges, makes each recycle at its drain test's write or later, before the fourth later write and the third later packet, and gives each recycle the offsets that the recycles before it left. It does not know the cycle of a write, so it keeps both the recycle at the write and the later one, and it counts only words of recycling paths against the four cycles that it allows a later recycle, one more than the specification's three. A word of a recycling path counts before a packet only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, and a later recycle only from 16 cycles, one cycle later than the specification's pending recycle needs. Each word is written within 24 cycles, so it must count before a segment whose cycle 0 can come no earlier than 25 cycles after the word's arrival, or 29 cycles for a later recycle. That earliest cycle 0 is three cycles after the WQE's transfer and two after the segment before. A later word merges into a queued entry only when it arrives at least two cycles before that entry's latest write. Three directed recycling runs and the random run show a word at exactly 12 cycles. No run shows a later recycle at 16 cycles, and the bounds on what must count were not probed. The bench's own port check is left out of the random run, because it assumes recycles far apart, and the reference model checks every packet's port there instead.
 * The base reference model lets a feedback word outside the recycling order count before a packet when it arrived up to one cycle before the packet's first beat was transferred, and requires it to count only when it arrived at least 24 cycles before the packet's WQE was taken. Both bounds are looser than the pipeline table, and the base revision's bench keeps them. The final revision's model holds those words to the bounds of the words of recycling paths. Such a word may count only when it arrived at least 12 cycles before the packet's first beat appeared on pkt_*, because the feedback queue writes it two cycles after its arrival at the earliest and the segment reads the path banks in cycle 0, at least nine cycles before its first beat. It must count when the 24 cycles of the feedback contract end before the segment's earliest cycle 0, which is three cycles after the WQE's transfer and two after the segment before. With 13 cycles in place of 12, recycle_feedback_peak (seed 21) fails at cycle 2569, where a word that arrived exactly 12 cycles before the first beat decides the path, so the bench reaches that bound. A must-count bound one cycle stricter still passes every run, and so does one 18 cycles stricter (19 fails in feedback_peak at cycle 83922), because the block writes a word far inside the contract's 24 cycles, so no run can reach that bound. The model does not carry from one packet to the next whether such a word counted, so within those bounds a later packet of the slot may leave out a word that an earlier packet counted. Register reads of acked and cwnd keep the base rule in both models: a word must be seen when it arrived at least 24 cycles before the read's request, and may be seen up to the answer. Those bounds were not compared with the pipeline table.
 * The router's 36 to 44 GB come from its checkerboard batches: it holds every tile of a quarter of the die until the batch ends, and it has no setting for the batch size (runs/eco_fourth.rst, Run times). DRT-1231 is traced to the router (signoff/pending, row eco_route, 'tool:'), and the ECO rounds work around it.
 
