@@ -156,7 +156,8 @@ The final revision adds path recycling to the base revision. Both have the same 
 * fb_data bits 42 (congested) and 43 (timed out), which the base revision ignores, mark a path for recycling (:doc:`interface`, Feedback);
 * a segment whose enabled paths are all marked holds the selection, so wqe_ready can stay low until one of those paths is recycled or its mark is cleared by a register write;
 * a recycle writes a new entropy offset into QP context B and resets the path's sequence, which a register read of those words shows;
-* a table access also waits for any armed drain test and, once a flagged word has arrived since rst_core_n, for an empty feedback queue, so its wait has no derived bound in the final revision (:doc:`spec`, Final revision).
+* a table access also waits for the recycles pending when it becomes ready, at most three cycles more than in the base revision (:doc:`spec`, Final revision);
+* software must not write the offsets in QP context B by read-modify-write while flagged feedback for the slot can arrive, since a recycle between the read and the write is undone.
 
 The final revision adds no register, counter or status bit. Its Liberty views carry the same pins and clocks as the base revision's.
 

@@ -817,7 +817,7 @@ The word and those ahead of it number at most A(L), the queue is written from x 
 That is at most 10 cycles (at L mod 16 = 8), against the 24 cycles of the contract. A burst of 8 words with different keys into an empty queue, all for the bank that selection writes in the unfavourable phase, reaches the bound.
 The occupancy is at most A(8) - 3 = 5 entries, so the eight entries leave three spare and no word is dropped within the contract.
 
-In the final revision a ready table access also holds a head that may test, in at most two cycles in which pending recycles fall due and in its own cycle (`Register accesses`_). In return selection stops issuing from the table request on and writes no bank from four cycles later until the access has been acknowledged.
+In the final revision a ready table access also holds a head that may test, in at most three cycles in which pending recycles fall due and in its own cycle (`Register accesses`_). In return selection stops issuing from the table request on and writes no bank from four cycles later until the access has been acknowledged.
 When segments alternate with the reads, the queue writes exactly one word in two cycles and has no write to spare, so the argument above no longer bounds it. An exhaustive search of the queue's service (model/feedback_queue.py, run by make model) over segment issue, bank conflicts, pending recycles, cancels and table accesses finds at most four cycles in a row without a write, at most 12 cycles from arrival to write and at most 6 entries. It gives the same bounds with accesses 12 cycles apart, closer than the register bridge's handshake through two synchronizers each way allows.
 Before the first flagged write, a flagged word that merges into a head waiting for its bank can make the head wait one more cycle for its read, once after each reset. With that cycle the search gives 14 cycles and 7 entries, still within the contract.
 
@@ -962,7 +962,7 @@ Register accesses
 ~~~~~~~~~~~~~~~~~
 
 A table access is ready in every cycle in which it meets the conditions of cycle s in `Table access`_, and in the final revision s is the first such cycle in which no recycle is pending. While it is ready, a feedback head that may test is held in a cycle in which a pending recycle falls due, so that no recycle is armed behind it, and in the cycle of the access itself, so that no test or recycle meets it. Selection has drained, so every other test is made at its write and recycles at once.
-At most two recycles are pending when the access becomes ready, so s - r exceeds 4 by at most two cycles.
+At most three recycles are pending when the access becomes ready, and none is armed while it waits, so s - r exceeds 4 by at most three cycles.
 Every drain test and recycle that has started is therefore complete before a table read or write, and a register read never returns a word between a test and its recycle. The table write of a path word acts in s once a flag has been written, because selection has drained, the head is held and no recycle is pending. Before that an unflagged head is not held and can take the bank first, as in the base revision. A table write of a kept operand updates the kept copy (`Drain test`_).
 
 A register write to either half of a path word clears that path's mark at the end of its write cycle without giving it a new offset, so a slot that software sets up again never inherits a mark. No drain test is made and no recycle is pending in that cycle. A flagged feedback word written later marks the path again.
