@@ -922,7 +922,7 @@ It is also cancelled by a test of the path in f + 1 to f + 3 that fails, because
 A test that passes while a recycle of its path is pending adds nothing, because a segment that had taken the path since would have made the test fail.
 When a pending recycle falls due in f, a passing test at the feedback write of f becomes pending too, so at most one recycle is made in a cycle. At most one recycle is pending for a path and at most three are pending at once.
 
-The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access reads, the path word and QP context B are read for the head of the feedback queue in the next cycle.
+The operands of a test are the stored sent of (s, p) and the offsets of slot s. In every cycle in which no segment is in cycle 0 and no table access acts, the path word and QP context B are read for the head of the feedback queue in the next cycle.
 The words read are brought up to date with the writes of their own cycle (sent from selection's write-back register, the offsets from that cycle's recycle) and kept, and every later write-back of the path, recycle of the slot and table write of the path's sent or the slot's offsets is applied to the kept copy, so a head that waits keeps its operands.
 A head may test when its word is flagged or, once a flagged word has been written since rst_core_n, whatever its word, which keeps the marks out of the queue's own timing. A head that may test waits until it has its operands. Before the first flagged write only a flagged head waits, and reads are made only for a flagged word in the input register or in the first two entries of the queue, so the base revision's timing of every port holds until the first flag.
 
@@ -955,7 +955,7 @@ context B read      reads come first
 ==================  =========================================================================================================
 
 The recycling logic therefore never stops selection and never takes a write cycle of a path bank, and selection issues a segment whenever the base revision would, except while every enabled path of its slot is marked (`Marks`_).
-A feedback head waits for its operands at most one cycle, which keeps the bound of `Feedback queue sizing`_ for the final revision with any feedback within the contract.
+Outside table accesses a feedback head waits for its operands at most one cycle, and `Feedback queue sizing`_ gives the bounds of the final revision with table accesses, within the contract for any feedback.
 On the path banks the order is the clear, selection, feedback with the sequence reset, and the register port. On QP context B the clear comes first, and the recycle and the register port never meet, because a table access waits while a recycle can be made.
 
 Register accesses
