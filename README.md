@@ -39,7 +39,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the final RTL, 450.05 Mpps, 450.63 Gb/s, and 444.05 Mpps with 51 drain tests under recycling, with a random recycling run over 16 slots (114 flags, 96 recycles, 14 pairs of words for one slot within three cycles, all six paths of one slot marked at once in 8 slots, 14 drains while the block waited, 1,631 packets) against a reference model that keeps the specification's order of drain tests and recycles and counts a feedback word before a packet only from 12 cycles before its first beat; every recycling run fails on the base RTL | make bench-final's sign-off run at -j 2 beside the detailed route (13 min 1 s; -j 4 ran the compilers out of memory beside an ECO route that held 46 GB): bench, coverage and mutants pass, lines 100%, branches 98.9%, mutants 30 of 30 and 19 of 20 in control logic (the survivor is the register bridge's mutant that make formal-bridge proves unobservable); the same figures as the run of 58f14b8 before the model's 12-cycle bound for every word | 6a5a492, 58f14b8 |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the mended RTL: 450.05 Mpps, 450.63 Gb/s, and 450.05 Mpps with 27 recycles and 53 drain tests over 1,000 back-to-back packets on one slot (444.05 Mpps on the earlier RTL); recycle_feedback_contract, recycle_drain_stop, recycle_packet_rate and recycle_table_access, which fail on the earlier RTL, pass; a random recycling run over 16 slots (116 flags, 96 recycles, 19 close pairs, all six paths of a slot marked in 8 slots, 14 drains while the block waited, 1,555 packets) against a reference model that keeps the specification's order of drain tests and recycles | CI's final job in a clean clone of d095f75 (bench, coverage and mutants at 2 threads beside a detailed route): lines 99.83% (the table write of a kept sent is not reached), branches 98.76%, mutants 29 of 30 and 19 of 20 in control logic. Survivors: mutant 18, the clear of path 3 in the marks that cycle 0 reads when its issue decision meets a recycle, and mutant 104 of the register bridge, which make formal-bridge proves unobservable. high_slot_marks and kept_operands catch the two survivors of the run before | d095f75, 7fd26db |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision has no sign-off run on its mended RTL; on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_equivalence.rst | 4fb02b3, 7aa88ea |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
@@ -77,7 +77,7 @@ CI runs two jobs side by side, one for each revision. The test commands, which .
 
 make ci runs sign-off's lock, design, bench, coverage and mutants checks on the base revision, synthesis with the constraint check in both modes, the flow through placement with the floorplan and scan check, and `signoff run --early` on the placed database.
 make ci-final does the same for the final revision. It applies the patches of eco/ with -F0, so a patch that no longer applies exactly fails the job, and it holds the placement to the 48% limit.
-In each job the bench runs beside synthesis and placement at two threads each, so the two jobs hold eight threads. In a fresh clone of 7769593 the whole run took 15 minutes 9 seconds, make ci 14 minutes 9 seconds and make ci-final 15 minutes 9 seconds, against 25 minutes 16 seconds when each job ran its steps in order at four threads.
+In each job the bench runs beside synthesis and placement at two threads each, so the two jobs hold eight threads. In a fresh clone of 7769593 the whole run took 15 minutes 9 seconds, make ci 14 minutes 9 seconds and make ci-final 15 minutes 9 seconds, against 25 minutes 16 seconds when each job ran its steps in order at four threads. A fresh clone of d095f75 passed both jobs in 33 minutes 47 seconds beside a detailed route at 14 threads.
 Each job writes its log to build/ci, and its sign-off runs go to build/signoff (bench and early, bench-final and early-final).
 The run fails when either job fails.
 
