@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=packet_rate +seed=1",
       "+test=workload +seed=2",
-      "+test=fresh_offset+table_access+high_slot_marks +seed=13",
+      "+test=fresh_offset+table_access+high_slot_marks+kept_sent_written +seed=13",
       "+test=recycle_under_selection+reset_alone+recycle_table_access+kept_operands +seed=14",
       "+test=retest_after_write_back+feedback_overrun+feedback_peak+recycle_feedback_contract +seed=15",
       "+test=reassign_recycling_slot+lengths +seed=16",
