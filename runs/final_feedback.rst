@@ -51,7 +51,7 @@ make model (scripts/run_models.sh), 3 threads     24 runs as expected in 9 min 2
                                                   (Protocol models, Results)
 ================================================  ============================================================================
 
-Later runs added recycle_table_access (a register access under feedback every other cycle, which times out on the RTL of f548e49~1), high_slot_marks and kept_operands (the two survivors of the first mutants run), recycle_mark_cleared_at_issue (mutant 18 of the second run, caught in hand-mutated copies) and kept_sent_written (the two lines that coverage left). The twelve runs pass with all of them on the RTL of cb8b23e (sign-off's bench check, commit ee31fcd).
+Later runs added recycle_table_access (a register access under feedback every other cycle, which times out on the RTL of f548e49~1), high_slot_marks and kept_operands (the two survivors of the first mutants run), recycle_mark_cleared_at_issue (mutant 18 of the second run, caught in hand-mutated copies) and kept_sent_written (the two lines that coverage left). The twelve runs pass with all of them on the RTL of cb8b23e, and at commit ee31fcd sign-off's coverage check reads lines 100% and branches 98.96%, and its mutants check 30 of 30 and 19 of 20 in control logic, the survivor being the register bridge's mutant that make formal-bridge proves unobservable.
 
 The bench cannot see when a word is written, since table reads wait until the feedback queue is empty, so the 24-cycle bound is checked only through the values written. The words of the three new runs are kept out of the reference model, whose admissible orders grow with every open flagged word, and each run checks its outcome against the specification's values itself. The pipeline model leaves out the read of the test operands and the head's wait for it, so the queue bound of the final revision rests on the derivation and these bench runs.
 

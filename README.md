@@ -39,7 +39,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | clock slew | at most 60 ps at each clock pin (TT) | fourth ECO round: no register clock pin over 60 ps at TT (worst 55.1 ps of 15,093), sign-off's clocks check; make check-clock-slew finds no pin of the tree over 64 ps in either mode, worst 63.2 ps at SS and 59.6 ps at TT and FF, met (third round: 20 readings over 64 ps at SS, worst 97.9 ps; first round: 3 register pins at 61.8 ps; layout of 6ffb5f1: 54 at 93.5 ps) | runs/eco_fourth.rst, runs/eco_rounds.rst | 4fb02b3, 1da6ee4, 9e2c143, 6ffb5f1 |
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
-| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the mended RTL: 450.05 Mpps, 450.63 Gb/s, and 450.05 Mpps with 27 recycles and 53 drain tests over 1,000 back-to-back packets on one slot (444.05 Mpps on the earlier RTL); recycle_feedback_contract, recycle_drain_stop, recycle_packet_rate and recycle_table_access, which fail on the earlier RTL, pass; a random recycling run over 16 slots (116 flags, 96 recycles, 19 close pairs, all six paths of a slot marked in 8 slots, 14 drains while the block waited, 1,555 packets) against a reference model that keeps the specification's order of drain tests and recycles | CI's final job in a clean clone of d095f75 (bench, coverage and mutants at 2 threads beside a detailed route): lines 99.83% (the table write of a kept sent is not reached), branches 98.76%, mutants 29 of 30 and 19 of 20 in control logic. Survivors: mutant 18, the clear of path 3 in the marks that cycle 0 reads when its issue decision meets a recycle, and mutant 104 of the register bridge, which make formal-bridge proves unobservable. high_slot_marks and kept_operands catch the two survivors of the run before, recycle_mark_cleared_at_issue catches mutant 18 in hand-mutated copies, and kept_sent_written reaches the two uncovered lines (lines 100% in a coverage run of its branch) | d095f75, 7fd26db |
+| final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the mended RTL: 450.05 Mpps, 450.63 Gb/s, and 450.05 Mpps with 27 recycles and 53 drain tests over 1,000 back-to-back packets on one slot (444.05 Mpps on the earlier RTL); recycle_feedback_contract, recycle_drain_stop, recycle_packet_rate and recycle_table_access, which fail on the earlier RTL, pass; a random recycling run over 16 slots (116 flags, 96 recycles, 19 close pairs, all six paths of a slot marked in 8 slots, 14 drains while the block waited, 1,555 packets) against a reference model that keeps the specification's order of drain tests and recycles | sign-off's bench, coverage and mutants checks at ee31fcd (`signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants -j 3`, 36 min beside a detailed route): lines 100%, branches 98.96%, mutants 30 of 30 and 19 of 20 in control logic, the survivor being mutant 104 of the register bridge, which make formal-bridge proves unobservable. The run of d095f75 in CI's final job left mutant 18 (the clear of path 3 in the marks that cycle 0 reads when its issue decision meets a recycle) and two uncovered lines, which recycle_mark_cleared_at_issue and kept_sent_written now reach, and the run before it two survivors that high_slot_marks and kept_operands catch | ee31fcd, d095f75 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision has no sign-off run on its mended RTL; on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_equivalence.rst | 4fb02b3, 7aa88ea |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
