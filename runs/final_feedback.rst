@@ -80,4 +80,4 @@ The left column is the first build of the final revision (runs/final_placement.r
 The added cells are expected mostly in the mark table, whose 768 flops now take a set and a clear in one cycle through two slot decoders, and in the kept operands and the line of pending recycles. The count of each unit was not read, because synthesis is flat. Synthesis of the intermediate RTL gave between 75,763 and 77,268 cells for small changes, so a few hundred cells of the difference are the mapper's spread.
 The worst setup path after the tree runs from the feedback head's path through the bank write select into a write-data pin of path bank 1, through two hold buffers of the macro hold margin (218 ps). Global routing's repair closed it.
 
-Sign-off's placement, macros and frozen checks pass on the global route's database against the base revision's placed database of the same session, which has the same pins and outline as its routed one (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros -D layout=route_global -D base_layout=placed``), and its size check reads 76,433 cells. The detailed route was started from this database at 14 threads and had not ended when these figures were taken, so the final revision has no routed layout, ECO round, sign-off run or project check on this RTL yet.
+Sign-off's placement, macros and frozen checks pass on the global route's database against the base revision's placed database built beside it from the same scripts, which has the same pins and outline as its routed one (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros -D layout=route_global -D base_layout=placed``), and its size check reads 76,433 cells. The detailed route was started from this database at 14 threads and had not ended when these figures were taken, so the final revision has no routed layout, ECO round, sign-off run or project check on this RTL yet.
