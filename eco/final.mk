@@ -29,12 +29,14 @@ FINAL_STAGE_DIR ?= $(FINAL_DIR)/rqpg
 # threads. Its first round routes the scan enable nets again, as the base revision's does: a first round that left
 # their wires stopped with DRT-1231 at the SE pin of u_path_select.sent_next_2[5][11], and on the routed layout
 # every one of the 612 scan enable nets meets some SE pin away from the pin's preferred access point, across a
-# gcell line (flow/eco.tcl, scan enable nets).
+# gcell line (flow/eco.tcl, scan enable nets). The second round, which keeps those wires, stopped at the same pin
+# on the wire that the first had made afresh, so every round reads eco/final_reroute.txt, the fourth as well.
 final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_DIR=$(FINAL_SRC)/rtl \
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
     SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
     SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks \
-    THREADS_route=14 THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 ECO_SCAN_ENABLE_REROUTE=1 DESIGN_JSON=eco/design_final.json
+    THREADS_route=14 THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 ECO_SCAN_ENABLE_REROUTE=1 \
+    ECO_REROUTE_FILE=eco/final_reroute.txt ECO_FIX_REROUTE_FILE=eco/final_reroute.txt DESIGN_JSON=eco/design_final.json
 
 .PHONY: final-synth final-check-constraints final-place
 

@@ -25,7 +25,11 @@ space := $(empty) $(empty)
 MACRO_SETUP_UNCERTAINTY ?= 0
 # 1: the first ECO round routes every scan enable net again, as the base revision's recorded layout was built
 ECO_SCAN_ENABLE_REROUTE ?= 1
-export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY ECO_SCAN_ENABLE_REROUTE
+# cells whose nets lose their wires in the first two rounds, and in the fourth when its list is set
+ECO_REROUTE_FILE ?= flow/eco_reroute.txt
+ECO_FIX_REROUTE_FILE ?=
+export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY ECO_SCAN_ENABLE_REROUTE \
+    ECO_REROUTE_FILE ECO_FIX_REROUTE_FILE
 # settings that only some stages read, held by those stages' stamps alone
 backend_stamp_extra_eco := $(space)scan enable reroute $(ECO_SCAN_ENABLE_REROUTE)
 
@@ -48,10 +52,10 @@ backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
 # The ECO stage's parasitics follow from the routed layout and are not hashed: each extraction dates its file.
-backend_inputs_eco := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt $(STAGE_DIR)/reports/route_drc.rpt
-backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl flow/eco_reroute.txt
+backend_inputs_eco := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE) $(STAGE_DIR)/reports/route_drc.rpt
+backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE)
 backend_inputs_eco_vt := flow/load.tcl flow/eco_vt.tcl
-backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl
+backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl $(ECO_FIX_REROUTE_FILE)
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp

@@ -526,9 +526,9 @@ dict for {name net} $grazed_nets {
 }
 puts "eco: [dict size $grazed_nets] untouched nets with a pin grazed by a gcell line routed again"
 
-# Cells listed in flow/eco_reroute.txt stopped an earlier run of this stage with DRT-1231, and every net on them
-# is routed again.
-set reroute_file flow/eco_reroute.txt
+# Cells of the revision's reroute list (ECO_REROUTE_FILE) stopped an earlier run of an ECO round with DRT-1231,
+# and every net on them is routed again.
+set reroute_file [expr {[info exists ::env(ECO_REROUTE_FILE)] ? $::env(ECO_REROUTE_FILE) : "flow/eco_reroute.txt"}]
 foreach line [split [exec cat $reroute_file] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
@@ -563,7 +563,7 @@ close $touched_file
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
 # The router can still stop with DRT-1231 on a pin of a net that the round did not touch. The log names the pin, so
 # every net of its cell loses its wires and the router starts again, at most three times. Each such cell belongs
-# in flow/eco_reroute.txt for the next run.
+# in the reroute list for the next run.
 set restarts 0
 while {[catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
     set log_file [open $stage_dir/logs/$output.log]

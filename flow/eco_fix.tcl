@@ -362,6 +362,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# reroute list
+# The cells listed in ECO_FIX_REROUTE_FILE, when it is set, stopped an earlier ECO round with DRT-1231, and every
+# net on them is routed again.
+if {[info exists ::env(ECO_FIX_REROUTE_FILE)] && $::env(ECO_FIX_REROUTE_FILE) ne ""} {
+    set reroute_file $::env(ECO_FIX_REROUTE_FILE)
+    foreach line [split [exec cat $reroute_file] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        regexp {^(\S+)} $line -> name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_fix: $reroute_file names $name, which is not in the block"
+        }
+        puts "eco_fix: every net of $name routed again"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+
 # pins grazed by a tile edge
 # The router stops with DRT-1231 at a pin that crosses a gcell line by a few nm when an old wire ends in that
 # sliver and the pin's access point lies beyond the line, so such nets lose their wires (runs/eco_fourth.rst).
