@@ -125,7 +125,7 @@ The macros' timing and power views are typical only, so every figure that rests 
 The limit on static IR drop is 3% of the supply on each rail, and it covers the drop of the package and the bumps added to the block's own.
 The block's drop is taken with the supply applied at the feed points under its pads.
 Sign-off's ir check reads 1.93% on VDD and 0.64% on VSS on the layout of the base revision's fourth ECO round (commit 4fb02b3, the run that gave SIGNOFF PASS), so the package and the bumps must stay within 1.07% of VDD and 2.36% of VSS.
-The final revision's routed drop has not been measured (:doc:`spec`, Power and IR drop).
+The final revision has no signed-off layout yet. On its routed layout before any ECO round (commit 4c9a92c) the ir check reads 2.79% on VDD and 0.64% on VSS, which would leave the package and the bumps only 0.21% of VDD.
 
 Port budgets
 ------------

@@ -881,7 +881,10 @@ revision  run                                                              VDD  
 ========  ===============================================================  ============  ============  ==========  ==========
 base      ``signoff run signoff/rqpg.toml -D layout=eco_fix`` at commit    1.93%         0.64%         1.07%       2.36%
           4fb02b3, on the fourth ECO round's layout (SIGNOFF PASS)
-final     \-                                                               not measured  not measured  \-          \-
+final     ``signoff run signoff/rqpg_final.toml -D layout=final``          2.79%         0.64%         0.21%       2.36%
+          at commit 4c9a92c, on the routed layout
+          before any ECO round (hold, slew and one
+          short fail)
 ========  ===============================================================  ============  ============  ==========  ==========
 
 Final revision

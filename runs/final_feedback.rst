@@ -80,4 +80,51 @@ The left column is the first build of the final revision (runs/final_placement.r
 The added cells are expected mostly in the mark table, whose 768 flops now take a set and a clear in one cycle through two slot decoders, and in the kept operands and the line of pending recycles. The count of each unit was not read, because synthesis is flat. Synthesis of the intermediate RTL gave between 75,763 and 77,268 cells for small changes, so a few hundred cells of the difference are the mapper's spread.
 The worst setup path after the tree runs from the feedback head's path through the bank write select into a write-data pin of path bank 1, through two hold buffers of the macro hold margin (218 ps). Global routing's repair closed it.
 
-Sign-off's placement, macros and frozen checks pass on the global route's database against the base revision's placed database built beside it from the same scripts, which has the same pins and outline as its routed one (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros -D layout=route_global -D base_layout=placed``), and its size check reads 76,433 cells. The detailed route was started from this database at 14 threads and had not ended when these figures were taken, so the final revision has no routed layout, ECO round, sign-off run or project check on this RTL yet.
+Sign-off's placement, macros and frozen checks pass on the global route's database against the base revision's placed database built beside it from the same scripts, which has the same pins and outline as its routed one (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros -D layout=route_global -D base_layout=placed``), and its size check reads 76,433 cells. The detailed route below starts from this database.
+
+Detailed route
+--------------
+
+``make final-route`` at 4c9a92c routed the global route of cb8b23e in detail with the base revision's routing stage (flow/route.tcl, unchanged) at 14 threads, alone on the machine. The stage found the synthesis, placement, tree and global-route stamps unchanged and started from the saved databases.
+
+==========  ==============================  ========  ==============================  ========
+pass        earlier RTL (004c99e)           minutes   mended RTL (4c9a92c)            minutes
+==========  ==============================  ========  ==============================  ========
+0           37,093                          48.3      34,833                          50.6
+1           7,266                           80.5      6,312                           76.6
+2           5,304                           56.4      4,773                           63.8
+3           312                             39.9      92                              49.9
+4           26                              8.5       11                              10.1
+5           9                               8.4       10                              5.6
+6           4                               4.6       10                              2.2
+==========  ==============================  ========  ==============================  ========
+
+The router took 4 hours 19 minutes (30.8 CPU hours, about 7 of the 14 threads busy on average) with a peak of 41.7 GB, and the stage 4 hours 28 minutes (16,085 s). Passes 4 to 6 are the router's guides-tiles passes. Ten violations are left, all on M3 and all but one against a supply rail: six metal-spacing and two end-of-line keep-out markers against VSS, two shorts of 3 by 34 nm against VDD, and one metal-spacing marker between a CSR gated clock and the leaf net clknet_leaf_24_clk_core. The first ECO round routes their nets again. The stage found no antenna violation, placed 688,554 fillers and wrote final.odb, final.def, final.v and its own extraction. The GDS (781,043 instances of 122 masters) passed the project's stream check. runs/final_routed.png shows this layout.
+
+On the stage's own extraction setup is +12.7 ps at SS with no violating endpoint, and hold -16.8 ps at FF.
+
+Sign-off run and project checks on the routed layout
+----------------------------------------------------
+
+``signoff run signoff/rqpg_final.toml -D layout=final -D base_layout=placed -j 12`` (build/signoff/final-routed) judged the routed layout before any ECO round, with the base revision's placed database standing in for its routed one in the frozen check, as on the global route. The run had not ended when this record was written: every check but routing had reported, and the routing check was in its 21st tile after 65 minutes. The checks that ended gave:
+
+===============================  ===========================================================================
+check                            routed layout of 4c9a92c
+===============================  ===========================================================================
+slack, setup                     met at SS, TT and FF in both modes
+slack, hold                      -16.8 ps at FF (50 of 36,067 endpoints, -159.9 ps in all), -9.3 ps at TT (4),
+                                 -2.4 ps at SS (3), both modes; the worst runs from u_segmenter.g_copy[30].path_enables[3]
+                                 to the SI pin of u_path_select.headroom_2[1][3], a scan path
+electrical                       slew over 320 ps at 51 pins at SS (worst 402.4 ps at the ENA pin of the payload
+                                 buffer's skid clock gate g_skid[1]), 24 at TT and 41 at FF
+lvs                              one short, VDD to _031658_ and net1623, the router's two 3 by 34 nm overlaps on M3
+equiv, rtl, gatesim, drc, ir     pass (ir: 2.79% on VDD, 0.64% on VSS)
+power, grid, frozen, placement
+macros, clocks, bench, coverage
+mutants, design, crossings
+size, structure, sdc, corners
+===============================  ===========================================================================
+
+The project's checks on final.odb (build/final/checks_route): SLVT share 4.24%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 16,715 scan flops, 3,157 bits) pass. The clock-slew check fails with 74 readings over 64 ps at SS and 26 at TT, the worst at the clock root's input (clkbuf_0_clk_core/A, 89.7 ps at SS), then a register leaf buffer (82.5 ps) and the path banks' clock gates (up to 78.3 ps), the classes that the first ECO round's repeaters and the flavor round mend. The four-state check fails because Icarus Verilog 13 stops on the mended rqpg_recycle.sv: the whole-array assignments of the kept offsets and the recycle line (held_offsets <= keep_offsets, line_slot <= shift_slot and two more) are reported as a type mismatch. The check has not run on the mended RTL, and its fix is a change of those four lines to element-wise assignments, whose netlist must then be shown equal to this one before the layout can stand.
+
+The hold misses, the slew misses and the short are the first ECO round's work, as on the earlier RTL, where that round left setup +4.1 ps and hold -1.7 ps at 3 endpoints.

@@ -35,7 +35,7 @@ The router took 4 hours 7 minutes (30.3 CPU hours) with a peak of 42.5 GB, in pa
         srcs: net:net9916 net:VDD
         bbox = (32.3070, 143.3530) - (32.3100, 143.3870) on Layer M3
 
-The short is an overlap of 3 by 34 nm between an M3 wire and a rail. The first ECO round routes the three nets again. The stage found no antenna violation and wrote final.odb, final.def, final.v and its own extraction. The GDS (787,033 instances of 127 masters) passed the project's stream check. runs/final_routed.png shows this layout.
+The short is an overlap of 3 by 34 nm between an M3 wire and a rail. The first ECO round routes the three nets again. The stage found no antenna violation and wrote final.odb, final.def, final.v and its own extraction. The GDS (787,033 instances of 127 masters) passed the project's stream check.
 
 On the stage's own extraction, setup is +3.9 ps at SS with no violating endpoint and hold -28.9 ps at FF. ``signoff run signoff/rqpg_final.toml --only parasitics -D layout=final`` (build/final/rqpg/signoff_final) then extracted the layout for the first ECO round, which read on it:
 
