@@ -106,7 +106,7 @@ On the stage's own extraction setup is +12.7 ps at SS with no violating endpoint
 Sign-off run and project checks on the routed layout
 ----------------------------------------------------
 
-``signoff run signoff/rqpg_final.toml -D layout=final -D base_layout=placed -j 12`` (build/signoff/final-routed) judged the routed layout before any ECO round, with the base revision's placed database standing in for its routed one in the frozen check, as on the global route. The run had not ended when this record was written: every check but routing had reported, and the routing check was in its 21st tile after 65 minutes. The checks that ended gave:
+``signoff run signoff/rqpg_final.toml -D layout=final -D base_layout=placed -j 12`` (build/signoff/final-routed) judged the routed layout before any ECO round, with the base revision's placed database standing in for its routed one in the frozen check, as on the global route. It took 74 minutes and ended SIGNOFF FAIL with 25 checks passing; routing, lvs, slack, electrical and record failed, the last because the run was made without --record, which is kept for the final layout:
 
 ===============================  ===========================================================================
 check                            routed layout of 4c9a92c
@@ -118,6 +118,8 @@ slack, hold                      -16.8 ps at FF (50 of 36,067 endpoints, -159.9 
 electrical                       slew over 320 ps at 51 pins at SS (worst 402.4 ps at the ENA pin of the payload
                                  buffer's skid clock gate g_skid[1]), 24 at TT and 41 at FF
 lvs                              one short, VDD to _031658_ and net1623, the router's two 3 by 34 nm overlaps on M3
+routing                          11 markers, all against the rails: the two shorts to VDD, 5 metal-spacing and 2 end-of-line
+                                 markers against VSS on M3, and one pair of each against VDD on M4 (net6954)
 equiv, rtl, gatesim, drc, ir     pass (ir: 2.79% on VDD, 0.64% on VSS)
 power, grid, frozen, placement
 macros, clocks, bench, coverage

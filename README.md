@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route (runs/final_feedback.rst, Detailed route; 14 threads, 4 hours 28 minutes) left ten violations on M3, nine of them against the supply rails, with setup +12.7 ps and hold -16.8 ps on its own extraction, and runs/final_routed.png shows it. A full sign-off run on that routed layout, before any ECO round, fails: hold misses at 50 endpoints at FF (worst -16.8 ps), 51 slew misses at SS and one LVS short against VDD fail, while setup is met and equivalence, RTL and gate-level simulation, DRC, IR drop (2.79% VDD, 0.64% VSS), power, bench, coverage and mutants pass. Its clocks check passes, and its routing check (the router's own check of the database, tile by tile) had not ended at this commit, so the run has no verdict line yet. Among the project's checks, the clock-slew check finds 74 pins over 64 ps at SS, and the four-state check fails because Icarus Verilog cannot compile the mended recycle unit's whole-array assignments. Its ECO rounds and views have not run on it. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route (runs/final_feedback.rst, Detailed route; 14 threads, 4 hours 28 minutes) left ten violations on M3, nine of them against the supply rails, with setup +12.7 ps and hold -16.8 ps on its own extraction, and runs/final_routed.png shows it. A full sign-off run on that routed layout, before any ECO round, fails: hold misses at 50 endpoints at FF (worst -16.8 ps), 51 slew misses at SS and one LVS short against VDD fail, while setup is met and equivalence, RTL and gate-level simulation, DRC, IR drop (2.79% VDD, 0.64% VSS), power, bench, coverage and mutants pass. Its clocks check passes, its routing check finds the router's shorts and nine spacing and end-of-line markers against the rails, and the run ends SIGNOFF FAIL with 25 checks passing (record fails too, since the run was made without --record). Among the project's checks, the clock-slew check finds 74 pins over 64 ps at SS, and the four-state check fails because Icarus Verilog cannot compile the mended recycle unit's whole-array assignments. Its ECO rounds and views have not run on it. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -40,7 +40,7 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the mended RTL: 450.05 Mpps, 450.63 Gb/s, and 450.05 Mpps with 27 recycles and 53 drain tests over 1,000 back-to-back packets on one slot (444.05 Mpps on the earlier RTL); recycle_feedback_contract, recycle_drain_stop, recycle_packet_rate and recycle_table_access, which fail on the earlier RTL, pass; a random recycling run over 16 slots (116 flags, 96 recycles, 19 close pairs, all six paths of a slot marked in 8 slots, 14 drains while the block waited, 1,555 packets) against a reference model that keeps the specification's order of drain tests and recycles | sign-off's bench, coverage and mutants checks at ee31fcd (`signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants -j 3`, 36 min beside a detailed route): lines 100%, branches 98.96%, mutants 30 of 30 and 19 of 20 in control logic, the survivor being mutant 104 of the register bridge, which make formal-bridge proves unobservable. The run of d095f75 in CI's final job left mutant 18 (the clear of path 3 in the marks that cycle 0 reads when its issue decision meets a recycle) and two uncovered lines, which recycle_mark_cleared_at_issue and kept_sent_written now reach, and the run before it two survivors that high_slot_marks and kept_operands catch | ee31fcd, d095f75 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision's routed layout of the mended RTL before any ECO round fails sign-off's slack (hold), electrical (slew) and lvs (one short) checks, and its routing check had not ended (build/signoff/final-routed, commit 4c9a92c, runs/final_feedback.rst); on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_feedback.rst, runs/final_equivalence.rst | 4fb02b3, 4c9a92c, 7aa88ea |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision's routed layout of the mended RTL before any ECO round fails sign-off's slack (hold), electrical (slew) and lvs (one short) checks, and routing (11 markers against the rails), SIGNOFF FAIL with 25 checks passing (build/signoff/final-routed, commit 4c9a92c, runs/final_feedback.rst); on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_feedback.rst, runs/final_equivalence.rst | 4fb02b3, 4c9a92c, 7aa88ea |
 
 signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
 
