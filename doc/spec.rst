@@ -939,7 +939,7 @@ A flagged word written to the path in the recycle cycle counts as written before
 
 The new offset is the lowest 4-bit value that no path of the slot below NUM_PATHS has, enabled or not, the path's own offset included, taken from QP context B as stored at the start of the recycle cycle. The offsets of paths at and above NUM_PATHS are neither counted nor changed.
 With NUM_PATHS = 6 at least ten values are free, and the new offset always differs from the old one. The bench predicts the UDP source port from it.
-The rule looks only at the offsets that the slot holds, so a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A slot's paths use offsets 0 to NUM_PATHS only.
+The rule looks only at the offsets that the slot holds, so a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A recycle gives an offset from 0 to NUM_PATHS.
 A disabled path with nothing outstanding passes the test at its feedback write and is recycled at once or 3 cycles later.
 
 Writers and ports
