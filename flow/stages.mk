@@ -24,8 +24,11 @@ stage_script_pdn := flow/pdn.tcl
 stage_script_scan := flow/scan_replace.tcl
 stage_script_placed := flow/place.tcl
 
-stage_inputs_floorplan := flow/load.tcl flow/pin_plan.tcl flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_SDC) \
-    constraints/rqpg_common.sdc
+stage_inputs_floorplan := flow/load.tcl flow/pin_plan.tcl flow/floorplan.tcl $(FLOW_SDC) constraints/rqpg_common.sdc
+
+# The netlist is hashed without its src attributes, which name RTL files and lines and never reach the database,
+# so that an RTL edit that moves lines but keeps the netlist builds nothing again.
+stage_hash_floorplan = sed -E 's/\(\* src = "[^"]*" \*\)//g' $(SYNTH_NETLIST) | sha256sum | sed 's|-$$|$(SYNTH_NETLIST) without src|';
 stage_inputs_pins := flow/load.tcl flow/pin_plan.tcl flow/pins.tcl
 stage_inputs_pdn := flow/load.tcl flow/pdn.tcl
 stage_inputs_scan := flow/load.tcl flow/scan_replace.tcl
@@ -47,11 +50,12 @@ place: $(STAGE_DIR)/placed.odb
 
 $(STAGE_DIR)/%.inputs: stage-hash $$(stage_inputs_$$*)
 	@mkdir -p $(@D)/logs/stages
-	@{ sha256sum $(stage_inputs_$*); \
+	@{ sha256sum $(stage_inputs_$*); $(stage_hash_$*) \
 	   $(if $(stage_before_$*),cat $(STAGE_DIR)/$(stage_before_$*).inputs;) \
 	   echo "vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) netlist $(SYNTH_NETLIST)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
+$(STAGE_DIR)/floorplan.inputs: $(SYNTH_NETLIST)
 $(STAGE_DIR)/pins.inputs: $(STAGE_DIR)/floorplan.inputs
 $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/pins.inputs
 $(STAGE_DIR)/scan.inputs: $(STAGE_DIR)/pdn.inputs
