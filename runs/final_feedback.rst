@@ -127,6 +127,52 @@ mutants, design, crossings
 size, structure, sdc, corners
 ===============================  ===========================================================================
 
-The project's checks on final.odb (build/final/checks_route): SLVT share 4.24%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 16,715 scan flops, 3,157 bits) pass. The clock-slew check fails with 74 readings over 64 ps at SS and 26 at TT, the worst at the clock root's input (clkbuf_0_clk_core/A, 89.7 ps at SS), then a register leaf buffer (82.5 ps) and the path banks' clock gates (up to 78.3 ps), the classes that the first ECO round's repeaters and the flavor round mend. The four-state check fails because Icarus Verilog 13 stops on the mended rqpg_recycle.sv: the whole-array assignments of the kept offsets and the recycle line (held_offsets <= keep_offsets, line_slot <= shift_slot and two more) are reported as a type mismatch. The check has not run on the mended RTL, and its fix is a change of those four lines to element-wise assignments, whose netlist must then be shown equal to this one before the layout can stand.
+The project's checks on final.odb (build/final/checks_route): SLVT share 4.24%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 16,715 scan flops, 3,157 bits) pass. The clock-slew check fails with 74 readings over 64 ps at SS and 26 at TT, the worst at the clock root's input (clkbuf_0_clk_core/A, 89.7 ps at SS), then a register leaf buffer (82.5 ps) and the path banks' clock gates (up to 78.3 ps), the classes that the first ECO round's repeaters and the flavor round mend. The four-state check fails because Icarus Verilog 13 stops on the mended rqpg_recycle.sv: the whole-array assignments of the kept offsets and the recycle line (held_offsets <= keep_offsets, line_slot <= shift_slot and two more) are reported as a type mismatch. The check did not run on that RTL; the section below gives its fix.
 
 The hold misses, the slew misses and the short are the first ECO round's work, as on the earlier RTL, where that round left setup +4.1 ps and hold -1.7 ps at 3 endpoints.
+
+Four-state simulation
+---------------------
+
+Icarus Verilog 13 cannot copy an unpacked array whole in a nonblocking assignment, nor assign a slice of one, and the mended rqpg_recycle.sv did both for the kept offsets and the line of pending recycles. Those arrays (held_offsets, keep_offsets, line_slot, line_path, line_offsets and their shift values) are now packed with element 0 leftmost, the one write with two variable indices goes through a row variable (shift_row), and the copy of the test operands into the line is made element by element in its combinational process (eco/recycling_rtl.patch, commit 022b9f5).
+
+Synthesis is flat, so any change to the netlist would have meant a new layout. Each form was synthesized from a copy of the patched RTL and its netlist compared with the laid-out one after removing the src attributes, which name RTL files and lines:
+
+=========================================================  ==========  ==============================================
+form of the flops' assignments                             Icarus      netlist against the laid-out one
+=========================================================  ==========  ==============================================
+unchanged RTL, synthesized from another folder             stops       equal
+element by element in the flops' process                   passes      differs (77,135 cells against 76,433)
+one flop process per element                               passes      differs (77,468 cells)
+packed, element 0 rightmost, no row variable               stops       differs in 574 lines (bit order)
+packed, element 0 leftmost, with the row variable          passes      equal
+=========================================================  ==========  ==============================================
+
+Copied element by element, each element is kept as a variable of its own (held_offsets[0][0] in place of held_offsets[0]), which changes the names and with them the mapping. The floorplan stage on the netlist of the chosen form wrote a floorplan.odb equal byte for byte to the one that the layout was built from, so the src attributes do not reach the database and every later stage starts from the same data. The floorplan stage's stamp now hashes the netlist without its src attributes (flow/stages.mk), and the stamps of this machine's final build folder were brought to that form without running a stage again.
+
+On the new RTL the four-state check passes: 1,682 samples, no unknown control output after each of the four resets (build/final/checks/fourstate).
+
+Sign-off's bench, coverage and mutants checks on the new RTL (``signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants -j 2``, build/signoff/bench-final, 53 minutes beside the first ECO round) give the figures of ee31fcd: 12 of 12 runs, lines 100% (1,201 of 1,201), branches 98.96% (477 of 482), mutants 30 of 30 and 19 of 20 in control logic, the survivor being the register bridge's mutant 104.
+
+First ECO round
+---------------
+
+``make final-eco`` with the scripts of 01a0f70 ran the first round on the routed layout, on sign-off's extraction of it (build/final/rqpg/signoff_final, 523 s), with the reroute list eco/final_reroute.txt and 14 threads. Before routing it placed 24 clock repeaters and 3 driver copies on 22 clock nets over 56 ps, repaired 26 slew violations with 32 buffers on 25 nets and 3 resized cells, and repaired hold at 578 endpoints with 398 buffers (555 new or resized cells), which took setup from +12.7 to +13.1 ps and hold from -18.0 to +6.0 ps. It routed 3,680 nets again: 617 scan enable nets, 1,965 nets with a pin grazed by a gcell line, 9 nets of the route's last violations and the nets of the three listed cells, u_path_select.sent_next_2[5][11] among them. There was no DRT-1231.
+
+==========  ==========
+pass        violations
+==========  ==========
+0           23,019
+1           4,102
+2           3,610
+3           54
+4           16
+5           11
+6           11
+7           0
+==========  ==========
+
+The router took 4 hours 54 minutes (35.2 CPU hours) with a peak of 45.2 GB, beside sign-off's bench run, and the stage 5 hours 10 minutes (18,588 s). No antenna violation was found, and the GDS (779,638 instances of 122 masters) passed the stream check. The round's own extraction gives setup +5.9 ps at SS with no violating endpoint, hold -19.6 ps at FF and 14 clock pins over 64 ps at SS (worst 77.5 ps). Hold is the second round's work. ``make final-equiv-gate GATE_LAYOUT=eco`` passed on eco.odb against the packed-array RTL of 022b9f5.
+
+The project's checks on eco.odb (build/final/checks_eco): four-state (1,682 samples), SLVT share 4.24%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 3,157 bits) pass. The clock-slew check fails in every corner and mode: the worst is 78.3 ps at SS at the GCLK of path bank 3's read gate, then the other path-bank and QP context gates (70 to 77 ps) and the packet assembler's merge_clk leaf buffers (74.0 ps at FF), against 74 readings and 89.7 ps at SS on the routed layout. Those gates are the classes that the base revision's flavor round moved to SLVT. No sign-off run has read this layout.
+
