@@ -1,7 +1,7 @@
 The project's own checks on bad inputs
 ======================================
 
-Each check that the project writes was run once on a deliberately bad input and failed, and each fails when it cannot run. The bad inputs were built outside the repository.
+Each check that the project writes was run once on a deliberately bad input and failed, and each fails when it cannot run. The bad inputs were built outside the repository, apart from the reroute list, which is kept in tests/cases.
 
 =================================  =========================================================  ===========================================================================
 check                              bad input                                                  what it reported
@@ -28,9 +28,13 @@ scripts/scan_shift_sim.sh          one flop's SI moved onto its predecessor's in
 scripts/check_clock_slew.tcl       a routed stand-in with a 60 ps clock-pin limit             34 pins over the limit at the slow corner, worst 79.3 ps
 scripts/check_gds.py               an unrouted DEF, a stream without the SLVT cells'          exit 1 in each case
                                    layout, and a flattened GDS
+flow/eco_fix.tcl, reroute list     tests/cases/bad_reroute.txt, which names no cell of the    stopped with "names u_no_such_unit.no_such_register$_DFF_P_, which is not
+                                   block (ECO_FIX_REROUTE_FILE)                               in the block", exit 1, before any routing
 model/check_icrc.py                a model without the TOS mask, and a log with one payload   exit 1
                                    byte altered
 scripts/run_models.sh              six variants of the models with a rule removed             each fails with its own counterexample, and the script requires it
 =================================  =========================================================  ===========================================================================
 
-The clock-pin slew check has no limit to hold the design to yet, because the SDC sets no set_max_transition -clock_path. It reports N/A rather than a pass.
+The clock-pin slew check takes its limit from the SDC's set_max_transition -clock_path (64 ps, constraints/rqpg_common.sdc), and reports N/A rather than a pass when the SDC sets none.
+
+The reroute list's check in flow/eco_fix.tcl ran on the first ECO round's database and extraction of the final revision (build/final/rqpg/eco.odb and eco.spef in place of the flavor round's database and the second round's extraction, in a scratch stage folder, one thread): the round made its repairs (288 new, moved or resized cells) and stopped at the list after 3 minutes 39 seconds with exit 1.
