@@ -176,3 +176,23 @@ The router took 4 hours 54 minutes (35.2 CPU hours) with a peak of 45.2 GB, besi
 
 The project's checks on eco.odb (build/final/checks_eco): four-state (1,682 samples), SLVT share 4.24%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 3,157 bits) pass. The clock-slew check fails in every corner and mode: the worst is 78.3 ps at SS at the GCLK of path bank 3's read gate, then the other path-bank and QP context gates (70 to 77 ps) and the packet assembler's merge_clk leaf buffers (74.0 ps at FF), against 74 readings and 89.7 ps at SS on the routed layout. Those gates are the classes that the base revision's flavor round moved to SLVT. No sign-off run has read this layout.
 
+
+Second and flavor ECO rounds
+----------------------------
+
+The second round (the stage eco-hold through the final revision's make, ``make --eval='final-eco-hold: ; +$(final_make) eco-hold' final-eco-hold``, 14 threads, scripts of 56c6563, alone on the machine but for a one-thread trial of 4 minutes) started from eco.odb and its own extraction (setup +5.9 ps, hold -19.6 ps, 14 clock pins over 64 ps at SS, worst 77.5 ps). Before routing it buffered 2 slew nets with one buffer, found no setup violation, repaired hold at 256 endpoints with 279 buffers (-19.6 to +6.0 ps on the extraction), and gave two clock nets a driver copy each: clock_hold_copy_0 takes 5 of the 10 loads of clknet_2_2__leaf_u_path_select.stage_2_clk (69.9 ps) and clock_hold_copy_1 5 of the 10 loads of clknet_2_3__leaf_u_packet_assembler.merge_clk (77.5 ps); 282 new or resized cells in all. It routed 2,416 nets again: 1,841 nets with a pin grazed by a gcell line and the nets of the three listed cells, among the nets of the new cells. There was no DRT-1231.
+
+==========  ==========
+pass        violations
+==========  ==========
+0           9,746
+1           2,126
+2           1,893
+3           38
+4           3
+5           0
+==========  ==========
+
+The router took 2 hours 46 minutes (20.1 CPU hours) with a peak of 45.9 GB, and the stage 2 hours 58 minutes (10,709 s). No antenna violation was found, and the GDS (779,022 instances of 122 masters) passed the stream check. The round's own extraction gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps at SS, the worst 105.7 ps on the packet assembler's merge_clk root net: the driver copy that the round placed among its half of the leaf's loads hangs on that root net, whose wire to it came out long once routed. The fourth round's scripts move such copies next to the net that feeds them.
+
+The flavor round (stage eco-vt, 8 threads, no router) set 21 clock cells to SLVT: the read and write gates of the six path banks, the four payload SRAM gates and the four QP context gates (69.0 to 78.3 ps before, 59.7 to 68.1 ps after), and the merge_clk root buffer (105.7 to 102.8 ps). On the second round's extraction it reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps at SS, the worst 102.8 ps. Its GDS (779,022 instances of 123 masters) passed the stream check. The worst hold slack did not move from the first round's -19.6 ps although the second round's repair reached +6.0 ps on the extraction that it read: the round's repairs timed their new nets on wire-load models (EST-0027 in its log), since it reads only extracted parasitics, so the likely cause is the routed wire of new buffers and nets; this was not traced. The worst hold endpoints of the second round's extraction were not read this time. No sign-off run and no project check has read either layout. The fourth round (stage eco-fix) has not run.
