@@ -195,4 +195,4 @@ pass        violations
 
 The router took 2 hours 46 minutes (20.1 CPU hours) with a peak of 45.9 GB, and the stage 2 hours 58 minutes (10,709 s). No antenna violation was found, and the GDS (779,022 instances of 122 masters) passed the stream check. The round's own extraction gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps at SS, the worst 105.7 ps on the packet assembler's merge_clk root net: the driver copy that the round placed among its half of the leaf's loads hangs on that root net, whose wire to it came out long once routed. The fourth round's scripts move such copies next to the net that feeds them.
 
-The flavor round (stage eco-vt, 8 threads, no router) set 21 clock cells to SLVT: the read and write gates of the six path banks, the four payload SRAM gates and the four QP context gates (69.0 to 78.3 ps before, 59.7 to 68.1 ps after), and the merge_clk root buffer (105.7 to 102.8 ps). On the second round's extraction it reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps at SS, the worst 102.8 ps. Its GDS (779,022 instances of 123 masters) passed the stream check. The worst hold slack did not move from the first round's -19.6 ps although the second round's repair reached +6.0 ps on the extraction that it read: the round's repairs timed their new nets on wire-load models (EST-0027 in its log), since it reads only extracted parasitics, so the likely cause is the routed wire of new buffers and nets; this was not traced. The worst hold endpoints of the second round's extraction were not read this time. The project's checks on eco_vt.odb (build/final/checks_eco_vt): four-state (1,682 samples), SLVT share 4.25%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 3,157 bits) pass. The clock-slew check fails in every corner and mode, now on fewer pins: 9 readings over 64 ps at SS and 6 at TT and FF, the worst 102.8 ps at SS at clock_hold_copy_1/A, the input of the second round's driver copy on merge_clk (78.3 ps and 20 readings on the first round's layout). runs/final_routed.png now shows eco_vt.odb (make layout-picture with PICTURE_LAYOUT=eco_vt). No sign-off run has read either layout. The fourth round (stage eco-fix) has not run.
+The flavor round (stage eco-vt, 8 threads, no router) set 21 clock cells to SLVT: the read and write gates of the six path banks, the four payload SRAM gates and the four QP context gates (69.0 to 78.3 ps before, 59.7 to 68.1 ps after), and the merge_clk root buffer (105.7 to 102.8 ps). On the second round's extraction it reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps at SS, the worst 102.8 ps. Its GDS (779,022 instances of 123 masters) passed the stream check. The worst hold slack did not move from the first round's -19.6 ps although the second round's repair reached +6.0 ps on the extraction that it read: the round's repairs timed their new nets on wire-load models (EST-0027 in its log), since it reads only extracted parasitics, so the likely cause is the routed wire of new buffers and nets; this was not traced. The worst hold endpoints of the second round's extraction were not read this time. The project's checks on eco_vt.odb (build/final/checks_eco_vt): four-state (1,682 samples), SLVT share 4.25%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 3,157 bits) pass. The clock-slew check fails in every corner and mode, now on fewer pins: 9 readings over 64 ps at SS and 6 at TT and FF, the worst 102.8 ps at SS at clock_hold_copy_1/A, the input of the second round's driver copy on merge_clk (78.3 ps and 20 readings on the first round's layout). ``make final-equiv-gate GATE_LAYOUT=eco_vt`` passed on eco_vt.odb (6 of 6 items, with scan_en at 0). runs/final_routed.png now shows eco_vt.odb (make layout-picture with PICTURE_LAYOUT=eco_vt). No sign-off run has read either layout. The fourth round (stage eco-fix) has not run.

@@ -9,7 +9,7 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route (runs/final_feedback.rst, Detailed route; 14 threads, 4 hours 28 minutes) left ten violations on M3, nine of them against the supply rails, with setup +12.7 ps and hold -16.8 ps on its own extraction. A full sign-off run on that routed layout, before any ECO round, fails: hold misses at 50 endpoints at FF (worst -16.8 ps), 51 slew misses at SS and one LVS short against VDD fail, while setup is met and equivalence, RTL and gate-level simulation, DRC, IR drop (2.79% VDD, 0.64% VSS), power, bench, coverage and mutants pass. Its clocks check passes, its routing check finds the router's shorts and nine spacing and end-of-line markers against the rails, and the run ends SIGNOFF FAIL with 25 checks passing (record fails too, since the run was made without --record). Among the project's checks, the clock-slew check found 74 pins over 64 ps at SS. The recycle unit's arrays are now packed, so the four-state check compiles and passes, and synthesis gives the laid-out netlist apart from its src attributes (commit 022b9f5). The first ECO round on that layout (build/final/rqpg/eco.odb, runs/final_feedback.rst, First ECO round) routed clean with no DRT-1231, with setup +5.9 ps, hold -19.6 ps and 14 clock pins over 64 ps on its own extraction, and its equivalence gate passes against the current RTL. Every project check passes on it except clock slew (worst 78.3 ps at SS at path bank 3's read gate). No sign-off run has read it. The second ECO round on it (build/final/rqpg/eco_hold.odb, runs/final_feedback.rst, Second and flavor ECO rounds) routed clean in six passes with no DRT-1231, and gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps on its own extraction, the worst 105.7 ps on the packet assembler's merge_clk root net, which one of the round's clock driver copies loads. The flavor round after it (eco_vt.odb) set 21 clock cells to SLVT and reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps (worst 102.8 ps). On the flavor round's layout every project check passes except clock slew (9 readings over 64 ps at SS, worst 102.8 ps at that driver copy's input). runs/final_routed.png shows the flavor round's layout (make layout-picture PICTURE_LAYOUT=eco_vt through the final revision's make, commit 836e6a4). No sign-off run has read those two layouts, and the fourth round and the views have not run. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route (runs/final_feedback.rst, Detailed route; 14 threads, 4 hours 28 minutes) left ten violations on M3, nine of them against the supply rails, with setup +12.7 ps and hold -16.8 ps on its own extraction. A full sign-off run on that routed layout, before any ECO round, fails: hold misses at 50 endpoints at FF (worst -16.8 ps), 51 slew misses at SS and one LVS short against VDD fail, while setup is met and equivalence, RTL and gate-level simulation, DRC, IR drop (2.79% VDD, 0.64% VSS), power, bench, coverage and mutants pass. Its clocks check passes, its routing check finds the router's shorts and nine spacing and end-of-line markers against the rails, and the run ends SIGNOFF FAIL with 25 checks passing (record fails too, since the run was made without --record). Among the project's checks, the clock-slew check found 74 pins over 64 ps at SS. The recycle unit's arrays are now packed, so the four-state check compiles and passes, and synthesis gives the laid-out netlist apart from its src attributes (commit 022b9f5). The first ECO round on that layout (build/final/rqpg/eco.odb, runs/final_feedback.rst, First ECO round) routed clean with no DRT-1231, with setup +5.9 ps, hold -19.6 ps and 14 clock pins over 64 ps on its own extraction, and its equivalence gate passes against the current RTL. Every project check passes on it except clock slew (worst 78.3 ps at SS at path bank 3's read gate). No sign-off run has read it. The second ECO round on it (build/final/rqpg/eco_hold.odb, runs/final_feedback.rst, Second and flavor ECO rounds) routed clean in six passes with no DRT-1231, and gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps on its own extraction, the worst 105.7 ps on the packet assembler's merge_clk root net, which one of the round's clock driver copies loads. The flavor round after it (eco_vt.odb) set 21 clock cells to SLVT and reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps (worst 102.8 ps). On the flavor round's layout the equivalence gate passes, and every project check passes except clock slew (9 readings over 64 ps at SS, worst 102.8 ps at that driver copy's input). runs/final_routed.png shows the flavor round's layout (make layout-picture PICTURE_LAYOUT=eco_vt through the final revision's make, commit 836e6a4). No sign-off run has read those two layouts, and the fourth round and the views have not run. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
