@@ -55,7 +55,7 @@ backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
 backend_inputs_eco := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE) $(STAGE_DIR)/reports/route_drc.rpt
 backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE)
 backend_inputs_eco_vt := flow/load.tcl flow/eco_vt.tcl
-backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl $(ECO_FIX_REROUTE_FILE)
+backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl scripts/spef_splice.py $(ECO_FIX_REROUTE_FILE)
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp

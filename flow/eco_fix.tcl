@@ -88,15 +88,19 @@ proc report_round {file nets limit} {
     report_worst_slack -min -digits 1 >> $file
     set over 0
     set worst 0.0
+    set worst_net ""
     foreach net $nets {
         set slew [net_slew $net]
-        set worst [expr {max($worst, $slew)}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_net [$net getName]
+        }
         if {$slew > $limit} {
             incr over
         }
     }
     set out [open $file a]
-    puts $out [format "clock nets over %s ps at the slow corner: %d, worst %.1f ps" $limit $over $worst]
+    puts $out [format "clock nets over %s ps at the slow corner: %d, worst %.1f ps on %s" $limit $over $worst $worst_net]
     close $out
     report_check_types -max_slew -max_capacitance -violators >> $file
     puts [exec cat $file]
@@ -189,8 +193,9 @@ proc drive_loads {master input_net loads name location} {
 # master on the same input net, so that only its own output net reaches out to its loads.
 set clock_slew_target [expr {$clock_slew_limit - 4}]
 set moved_copies 0
+set estimated_nets {}
 foreach inst [$block getInsts] {
-    if {![string match *_copy_* [$inst getName]]} {
+    if {![regexp {^clock(_hold)?_copy_[0-9]+$} [$inst getName]]} {
         continue
     }
     set input NULL
@@ -220,6 +225,11 @@ foreach inst [$block getInsts] {
               [$original getName] [expr {[distance $origin [inst_center $original]] / double($dbu)}]]
     place_at $inst [inst_center $original]
     incr moved_copies
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend estimated_nets [[$iterm getNet] getName]
+        }
+    }
 }
 
 # macro clock gates
@@ -295,12 +305,36 @@ foreach name [dict keys $slow_nets] {
         }
         set loads $rest
         drive_loads $slew_buffer $net $group eco_slew_$slew_buffers [centroid $group]
+        lappend estimated_nets eco_slew_${slew_buffers}_net
         incr slew_buffers
         incr groups
     }
+    lappend estimated_nets $name
     puts "eco_fix: $name split into $groups groups"
 }
 puts "eco_fix: $slew_buffers buffers on [dict size $slow_nets] nets near their slew limit"
+
+# parasitics of the changed nets
+# The extraction still gives a moved copy's nets the wires of its old place (on the merge_clk root net, 55.8 ps
+# to the next buffer's output at FF, against 27.1 ps in the first round), and a hold repair on them works against
+# a latency that the new place removes. Those nets and the split ones take a placement estimate instead, with
+# clock wires on M5 as in the views, spliced into the extraction. Placement estimates then stand in for wire load
+# models on the new nets. The estimate comes after the last edit by odb, since repair_timing stops with EST-0104
+# on nets changed after it.
+if {[llength $estimated_nets] > 0} {
+    detailed_placement
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $stage_dir/${output}_estimate.spef
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    foreach corner {slow fast} {
+        set estimate $stage_dir/${output}_estimate_$corner.spef
+        set spliced $stage_dir/${output}_spliced_$corner.spef
+        puts [exec $python scripts/spef_splice.py $spef_file $estimate $spliced {*}[lsort -unique $estimated_nets]]
+        read_spef -corner $corner $spliced
+        file delete $estimate $spliced
+    }
+    report_round $report_dir/${output}_estimated.rpt $clock_nets $clock_slew_limit
+}
 
 # setup and hold
 repair_timing -setup -setup_margin 5 -repair_tns 100
