@@ -30,6 +30,7 @@ scripts/check_gds.py               an unrouted DEF, a stream without the SLVT ce
                                    layout, and a flattened GDS
 flow/eco_fix.tcl, reroute list     tests/cases/bad_reroute.txt, which names no cell of the    stopped with "names u_no_such_unit.no_such_register$_DFF_P_, which is not
                                    block (ECO_FIX_REROUTE_FILE)                               in the block", exit 1, before any routing
+scripts/spef_splice.py             a net that the estimate does not hold (no_such_net)        "est_slow.spef has no D_NET for no_such_net", exit 1
 model/check_icrc.py                a model without the TOS mask, and a log with one payload   exit 1
                                    byte altered
 scripts/run_models.sh              six variants of the models with a rule removed             each fails with its own counterexample, and the script requires it

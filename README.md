@@ -92,7 +92,7 @@ Other targets:
 | make equiv-gate GATE_LAYOUT=NAME, make final-equiv-gate GATE_LAYOUT=NAME | that gate alone on a saved database of the base or final revision; it fails on the first ECO round's layout of the final revision that carried the re-stitch fault (eco.odb) and passes on the rebuilt global route |
 | make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing, and, like the fourth round, write the nets they route again (reports/NAME_touched_nets.txt) and the router's violations after each pass (reports/NAME_drc.rpt-N.rpt) |
 | make eco-vt | the third ECO round on the second one's database and extraction: the driver of every clock net with a pin over 62 ps at SS is set to its SLVT twin, which has the same footprint and pins, so no wire changes; eco_vt.odb and eco_vt.gds |
-| make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, then setup and hold repair; eco_fix.odb and eco_fix.gds |
+| make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, and the nets that these edits change or make take a placement estimate spliced into the extraction (scripts/spef_splice.py) before setup and hold repair; eco_fix.odb and eco_fix.gds |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the base revision's hand-off views in build/rqpg/views, from eco_fix.odb after the four ECO rounds (ECO=0 writes them from the routed layout, final.odb, as for the views of 837261d's layout): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
