@@ -18,14 +18,22 @@ ECO ?= 1
 views_layout := $(if $(filter 1,$(ECO)),eco_fix,final)
 layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold eco-vt eco-fix)
 
-VIEWS_DIR ?= $(STAGE_DIR)/views
-VIEWS_DB ?= $(STAGE_DIR)/$(views_layout).odb
+# The final revision's make runs below one that exports the base revision's view paths, so a path from the
+# environment is not taken. Set one on make's command line instead.
+ifneq ($(origin VIEWS_DIR),command line)
+VIEWS_DIR = $(STAGE_DIR)/views
+endif
+ifneq ($(origin VIEWS_DB),command line)
+VIEWS_DB = $(STAGE_DIR)/$(views_layout).odb
+endif
 VIEWS_GDS ?= $(STAGE_DIR)/$(views_layout).gds
 VIEWS_SDC ?= constraints/rqpg_views.sdc
 VIEWS_CORNERS ?= slow typical fast
 
 # empty for a database before routing, whose timing views then use placement parasitics
-VIEWS_SPEF ?= $(VIEWS_DIR)/rqpg.spef
+ifneq ($(origin VIEWS_SPEF),command line)
+VIEWS_SPEF = $(VIEWS_DIR)/rqpg.spef
+endif
 
 export VIEWS_DIR VIEWS_DB VIEWS_SDC VIEWS_SPEF
 
