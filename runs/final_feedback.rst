@@ -196,3 +196,50 @@ pass        violations
 The router took 2 hours 46 minutes (20.1 CPU hours) with a peak of 45.9 GB, and the stage 2 hours 58 minutes (10,709 s). No antenna violation was found, and the GDS (779,022 instances of 122 masters) passed the stream check. The round's own extraction gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps at SS, the worst 105.7 ps on the packet assembler's merge_clk root net: the driver copy that the round placed among its half of the leaf's loads hangs on that root net, whose wire to it came out long once routed. The fourth round's scripts move such copies next to the net that feeds them.
 
 The flavor round (stage eco-vt, 8 threads, no router) set 21 clock cells to SLVT: the read and write gates of the six path banks, the four payload SRAM gates and the four QP context gates (69.0 to 78.3 ps before, 59.7 to 68.1 ps after), and the merge_clk root buffer (105.7 to 102.8 ps). On the second round's extraction it reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps at SS, the worst 102.8 ps. Its GDS (779,022 instances of 123 masters) passed the stream check. The worst hold slack did not move from the first round's -19.6 ps although the second round's repair reached +6.0 ps on the extraction that it read: the round's repairs timed their new nets on wire-load models (EST-0027 in its log), since it reads only extracted parasitics, so the likely cause is the routed wire of new buffers and nets; this was not traced. The worst hold endpoints of the second round's extraction were not read this time. The project's checks on eco_vt.odb (build/final/checks_eco_vt): four-state (1,682 samples), SLVT share 4.25%, utilization 46.94% (placed basis) and the scan shift simulation (16 chains, 3,157 bits) pass. The clock-slew check fails in every corner and mode, now on fewer pins: 9 readings over 64 ps at SS and 6 at TT and FF, the worst 102.8 ps at SS at clock_hold_copy_1/A, the input of the second round's driver copy on merge_clk (78.3 ps and 20 readings on the first round's layout). ``make final-equiv-gate GATE_LAYOUT=eco_vt`` passed on eco_vt.odb (6 of 6 items, with scan_en at 0). runs/final_routed.png now shows eco_vt.odb (make layout-picture with PICTURE_LAYOUT=eco_vt). No sign-off run has read either layout. The fourth round (stage eco-fix) has not run.
+
+Fourth ECO round
+----------------
+
+On the flavor round's layout the worst hold endpoints were all in the packet assembler's asm_data, captured on merge_clk (-19.3 ps at asm_data[332]/SI from previous_beat[307]). Their clock came 28.5 ps later than in the first round: the second round's driver copy clock_hold_copy_1 stood 30 um beyond the merge_clk root net's last load, and the router had given that net 23.8 fF of wire (13.6 fF in the first round), mostly on M2 and M3, so the next stage took 55.8 ps at FF against 27.1 ps. The second round's hold repair had timed that net on the first round's extraction, where the copy did not yet exist.
+
+Moving the copy beside the buffer that it copies does not change the extraction, which keeps the old wires until the net is routed again, and a trial showed that OpenROAD neither re-times the moved cell's nets nor lets repair_timing run on a per-net estimate (EST-0104). The round (flow/eco_fix.tcl at 8e758f1, stage eco-fix through the final revision's make, 14 threads, alone on the machine) therefore writes a placement estimate of every net after its edits, with clock wires on M5, and splices the estimates of the nets that it changed or made into the extraction (scripts/spef_splice.py) before the repair. A trial up to legalization on eco_vt.odb gave the numbers of the run below.
+
+=========================================  ===============  ========================  ==================
+reading (SS setup, FF hold)                flavor round     after edits, spliced      after repair
+=========================================  ===============  ========================  ==================
+worst setup slack                          +6.5 ps          +6.5 ps                   +6.5 ps
+worst hold slack                           -19.3 ps         -1.4 ps (19 endpoints)    +6.0 ps
+clock nets over 64 ps at SS                4, 102.8 ps      0, 63.6 ps                \-
+=========================================  ===============  ========================  ==================
+
+The edits were the copy's move (30.3 um), ICGx8DC in SLVT for the read and write gates of path bank 3 and the read gate of QP context B (66.7 to 68.1 ps at their outputs), and one net near its slew limit split behind four buffers. 19 hold buffers followed, 27 new, moved or resized cells in all. With the three listed cells and 1,803 nets with a pin grazed by a gcell line, 1,872 nets were routed again. There was no DRT-1231.
+
+==========  ==========
+pass        violations
+==========  ==========
+0           8,494
+1           1,845
+2           1,660
+3           46
+4           0
+==========  ==========
+
+The router took 2 hours 53 minutes (21.3 CPU hours) with a peak of 47.6 GB, above the 45.9 GB of the second round and at the edge of the machine's 47 GB, and the stage 11,230 s. No antenna violation was found, and the GDS (778,908 instances of 124 masters) passed the stream check. On the round's own extraction:
+
+=========================================  ===============  ==================
+reading                                    flavor round     fourth round
+=========================================  ===============  ==================
+worst setup slack at SS (func)             +6.5 ps          +6.6 ps
+worst hold slack at FF (func)              -19.3 ps         -8.5 ps, 1 endpoint
+clock nets over 64 ps at SS                4, 102.8 ps      1, 65.5 ps
+=========================================  ===============  ==================
+
+The one hold miss is asm_data[332]/SI again, and the one slow clock net is again the merge_clk root net. Routed afresh with the copy beside the buffer it copies, that net came out with 18.5 fF of wire, against 15.9 fF in the estimate and 13.6 fF in the first round, and the stage after it takes 45.4 ps at FF against the estimate's 28.7 ps, so asm_data[332] is clocked 17 ps later than the repair expected. Every other hold endpoint is at +0.6 ps or better. Both rounds that routed this net again gave it a longer and more resistive wire than the tree's own route did. A round that leaves the root net's wires alone, such as a delay cell on the SI input of asm_data[332] for the hold miss, has not been tried. The slew miss needs the net itself changed.
+
+Sign-off (``signoff run signoff/rqpg_final.toml -D layout=eco_fix -D base_layout=placed --record -j 8``, build/signoff/rqpg-final, started with the round's end) fails on slack alone::
+
+    FAIL  slack        40 of 42 items passed, 2265 s
+          fail hold/func/FF: -0.008548 ns (at least 0), u_packet_assembler.previous_beat[307]$_DFF_P_/QN to u_packet_assembler.asm_data[332]$_DFF_P_/SI; 1 of 36067 endpoints miss, by 0.008548 ns in all
+          fail hold/shift/FF: -0.008548 ns (at least 0), ...
+
+Setup is +6.6 ps at SS, +166.5 ps at TT and +238.3 ps at FF in func mode, and hold +18.7 ps at SS and +3.0 ps at TT. IR drop is 2.57% on VDD and 0.64% on VSS. Lock, size, structure, crossings, design, frozen, equiv, placement, grid, bench, lvs, electrical, parasitics, corners, power, coverage, macros, gatesim, ir, drc, rtl, mutants, exceptions, clocks, constrained, sdc, routing and goals pass, 28 checks in all, and the run ends SIGNOFF FAIL (71 minutes, 27 figures recorded in runs/signoff.csv). The project's checks on eco_fix.odb (build/final/checks_eco_fix): four-state (1,682 samples), SLVT share 4.25%, utilization 46.94% and the scan shift simulation (16 chains, 3,157 bits) pass, and clock slew fails at SS in both modes on 2 readings, worst 65.5 ps at clock_hold_copy_1/A on the merge_clk root net (61.8 ps at TT and 61.7 ps at FF). ``make final-equiv-gate GATE_LAYOUT=eco_fix`` passed (6 of 6 items), and ``make final-views`` wrote the hand-off views from eco_fix.odb, after a fix to views.mk: the final revision's make had taken the base revision's view folder and database from the environment that the outer make exports, copied the final GDS into build/rqpg/views and stopped.
