@@ -125,7 +125,7 @@ The macros' timing and power views are typical only, so every figure that rests 
 The limit on static IR drop is 3% of the supply on each rail, and it covers the drop of the package and the bumps added to the block's own.
 The block's drop is taken with the supply applied at the feed points under its pads.
 Sign-off's ir check reads 1.93% on VDD and 0.64% on VSS on the layout of the base revision's fourth ECO round (commit 4fb02b3, the run that gave SIGNOFF PASS), so the package and the bumps must stay within 1.07% of VDD and 2.36% of VSS.
-The final revision has no signed-off layout yet. On its routed layout before any ECO round (commit 4c9a92c) the ir check reads 2.79% on VDD and 0.64% on VSS, which would leave the package and the bumps only 0.21% of VDD.
+The final revision has no signed-off layout yet. On the layout of its fourth ECO round (commit 5856083) the ir check reads 2.57% on VDD and 0.64% on VSS, which would leave the package and the bumps 0.43% of VDD.
 
 Port budgets
 ------------
@@ -180,7 +180,7 @@ rqpg_shift.sdc         constraints of the scan shift mode, with constraints/rqpg
 rqpg_pins.txt          the pin file: name, edge, layer and position along the edge in um
 =====================  ===================================================================================
 
-``make views`` writes the base revision's views into build/rqpg/views and ``make final-views`` the final revision's into build/final/rqpg/views. Both take the layout through the four ECO rounds and write the views from the fourth round's database. With ECO=0 they are written from the routed layout before the ECO rounds.
+``make views`` writes the base revision's views into build/rqpg/views and ``make final-views`` the final revision's into build/final/rqpg/views. The base revision's views come from the database of its fourth ECO round and the final revision's from the last of its ECO rounds with held wires. With ECO=0 they are written from the routed layout before the ECO rounds.
 Each Liberty view is written in a session of its own for its corner, from constraints without driving cells, and read back against the LEF.
 The Liberty views include the macros through their typical-only timing views, so the timing of paths through a macro is an estimate at the slow and fast corners.
 `make signoff` builds both revisions and their views from a clean checkout and runs sign-off and the project's checks on each.

@@ -35,7 +35,9 @@ final_make := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_
     WORK_HOME=$(FINAL_STAGE_DIR) STAGE_DIR=$(FINAL_STAGE_DIR) REVISION=final UTILIZATION_TARGET=48 \
     SYNTH_NETLIST=$(FINAL_STAGE_DIR)/results/asap7/rqpg/base/1_2_yosys.v \
     SIGNOFF_CONFIG=signoff/rqpg_final.toml SIGNOFF_DIR=build/signoff/rqpg-final CHECK_DIR=$(FINAL_DIR)/checks \
-    THREADS_route=14 THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 MACRO_SETUP_UNCERTAINTY=1 ECO_SCAN_ENABLE_REROUTE=1 \
+    THREADS_route=14 THREADS_eco=14 THREADS_eco_hold=14 THREADS_eco_fix=14 THREADS_eco_keep=14 \
+    ECO_LAST=eco_keep ECO_STEPS=eco-keep MACRO_SETUP_UNCERTAINTY=1 ROUTE_CLOCK_REPAIR=1 ROUTE_HOLD_MARGIN=10 \
+    ROUTE_LAYER_ADJUSTMENT='M2 0.50 M3 0.45 M5-M7 0.30' ECO_SCAN_ENABLE_REROUTE=1 \
     ECO_REROUTE_FILE=eco/final_reroute.txt ECO_FIX_REROUTE_FILE=eco/final_reroute.txt DESIGN_JSON=eco/design_final.json
 
 .PHONY: final-synth final-check-constraints final-place
@@ -62,6 +64,11 @@ final-route: final-place
 .PHONY: final-eco
 final-eco: final-place
 	+$(final_make) eco
+
+# the final revision's ECO rounds with held wires, up to their GDS
+.PHONY: final-eco-keep
+final-eco-keep: final-place
+	+$(final_make) eco-keep
 
 # hand-off views and sign-off of the final revision
 .PHONY: final-views final-signoff

@@ -23,15 +23,31 @@ empty :=
 space := $(empty) $(empty)
 # 1 gives the macro clock pins their setup uncertainty from the tree on (flow/macro_setup.tcl)
 MACRO_SETUP_UNCERTAINTY ?= 0
+# 1: the global-route stage repairs clock slew on its own wires (flow/route_clock.tcl); a hold margin, when set,
+# is the one that the global-route stage repairs every endpoint to
+ROUTE_CLOCK_REPAIR ?= 0
+ROUTE_HOLD_MARGIN ?=
+# global-route capacity adjustments after the stage's own, as pairs of layers and values
+ROUTE_LAYER_ADJUSTMENT ?=
 # 1: the first ECO round routes every scan enable net again, as the base revision's recorded layout was built
 ECO_SCAN_ENABLE_REROUTE ?= 1
 # cells whose nets lose their wires in the first two rounds, and in the fourth when its list is set
 ECO_REROUTE_FILE ?= flow/eco_reroute.txt
 ECO_FIX_REROUTE_FILE ?=
 export STAGE_DIR FLOW_SDC SHIFT_SDC THREADS SIGNOFF_DIR ASAP7_USE_VT MACRO_SETUP_UNCERTAINTY ECO_SCAN_ENABLE_REROUTE \
-    ECO_REROUTE_FILE ECO_FIX_REROUTE_FILE
+    ECO_REROUTE_FILE ECO_FIX_REROUTE_FILE ROUTE_CLOCK_REPAIR
+ifneq ($(ROUTE_HOLD_MARGIN),)
+export ROUTE_HOLD_MARGIN
+endif
+ifneq ($(ROUTE_LAYER_ADJUSTMENT),)
+export ROUTE_LAYER_ADJUSTMENT
+endif
 # settings that only some stages read, held by those stages' stamps alone
 backend_stamp_extra_eco := $(space)scan enable reroute $(ECO_SCAN_ENABLE_REROUTE)
+backend_stamp_extra_route_global := $(if $(filter 1,$(ROUTE_CLOCK_REPAIR)),$(space)clock repair)$(if \
+    $(ROUTE_HOLD_MARGIN),$(space)hold margin $(ROUTE_HOLD_MARGIN))$(if $(ROUTE_LAYER_ADJUSTMENT),$(space)layers \
+    $(ROUTE_LAYER_ADJUSTMENT))
+backend_stamp_extra_eco_keep := $(space)rounds $(ECO_KEEP_ROUNDS)
 
 backend_platform := $(FLOW_HOME)/platforms/asap7
 backend_flavors := $(patsubst %VT,%,$(ASAP7_USE_VT))
@@ -47,7 +63,7 @@ gds_cells := $(foreach flavor,$(backend_flavors),$(backend_platform)/gds/asap7sc
 # stage inputs
 backend_inputs_cts := flow/load.tcl flow/macro_setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl scripts/report_clock.tcl $(FLOW_SDC) \
     $(SHIFT_SDC) constraints/rqpg_common.sdc
-backend_inputs_route_global := flow/load.tcl flow/macro_setup.tcl flow/route_global.tcl
+backend_inputs_route_global := flow/load.tcl flow/macro_setup.tcl flow/route_global.tcl flow/route_clock.tcl
 backend_inputs_route := flow/load.tcl flow/route.tcl
 backend_inputs_gds := scripts/check_gds.py $(FLOW_HOME)/util/def2stream.py \
     $(FLOW_HOME)/util/generate_klayout_tech.py $(backend_platform)/KLayout/asap7.lyt
@@ -56,6 +72,7 @@ backend_inputs_eco := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE) $(STAGE_DIR
 backend_inputs_eco_hold := flow/load.tcl flow/eco.tcl $(ECO_REROUTE_FILE)
 backend_inputs_eco_vt := flow/load.tcl flow/eco_vt.tcl
 backend_inputs_eco_fix := flow/load.tcl flow/eco_fix.tcl scripts/spef_splice.py $(ECO_FIX_REROUTE_FILE)
+backend_inputs_eco_keep := flow/load.tcl flow/macro_setup.tcl flow/eco_keep.tcl flow/eco_keep_route.tcl
 
 backend_before_cts := $(STAGE_DIR)/placed.inputs
 backend_before_route_global := $(STAGE_DIR)/cts.stamp
@@ -65,8 +82,9 @@ backend_before_eco := $(STAGE_DIR)/gds.stamp
 backend_before_eco_hold := $(STAGE_DIR)/eco.stamp
 backend_before_eco_vt := $(STAGE_DIR)/eco_hold.stamp
 backend_before_eco_fix := $(STAGE_DIR)/eco_vt.stamp
+backend_before_eco_keep := $(STAGE_DIR)/gds.stamp
 
-.PHONY: cts route_global route gds eco eco-hold eco-vt eco-fix backend-hash
+.PHONY: cts route_global route gds eco eco-hold eco-vt eco-fix eco-keep backend-hash
 .PRECIOUS: $(STAGE_DIR)/%.stamp
 
 backend-hash:
@@ -79,8 +97,9 @@ eco: $(STAGE_DIR)/eco.gds
 eco-hold: $(STAGE_DIR)/eco_hold.gds
 eco-vt: $(STAGE_DIR)/eco_vt.gds
 eco-fix: $(STAGE_DIR)/eco_fix.gds
+eco-keep: $(STAGE_DIR)/eco_keep.gds
 
-$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix)): $(STAGE_DIR)/%.stamp: backend-hash
+$(addprefix $(STAGE_DIR)/,$(addsuffix .stamp,cts route_global route gds eco eco_hold eco_vt eco_fix eco_keep)): $(STAGE_DIR)/%.stamp: backend-hash
 	@mkdir -p $(@D)/logs
 	@{ sha256sum $(backend_inputs_$*) $(backend_before_$*); \
 	   echo "threads $(call stage_threads,$*) vt $(ASAP7_USE_VT) sdc $(FLOW_SDC) $(SHIFT_SDC) empty $(GDS_ALLOW_EMPTY) macro setup $(MACRO_SETUP_UNCERTAINTY)$(backend_stamp_extra_$*)"; } > $@.new
@@ -94,6 +113,7 @@ $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/gds.stamp
 $(STAGE_DIR)/eco_hold.stamp: $(STAGE_DIR)/eco.stamp
 $(STAGE_DIR)/eco_vt.stamp: $(STAGE_DIR)/eco_hold.stamp
 $(STAGE_DIR)/eco_fix.stamp: $(STAGE_DIR)/eco_vt.stamp
+$(STAGE_DIR)/eco_keep.stamp: $(STAGE_DIR)/gds.stamp
 
 # one openroad session: script, log name, environment
 define backend_session
@@ -195,6 +215,27 @@ $(STAGE_DIR)/eco_fix.gds: $(STAGE_DIR)/eco_fix.stamp $(STAGE_DIR)/eco_vt.gds
 	@rm -f $@ $(STAGE_DIR)/eco_fix.odb $(STAGE_DIR)/eco_fix.def
 	$(call backend_session,flow/eco_fix.tcl,eco_fix)
 	$(call backend_stream,$(STAGE_DIR)/eco_fix.def,$@)
+
+# The final revision's ECO rounds on its routed layout: each repairs on the extraction before it
+# (flow/eco_keep.tcl) and routes only the nets that it changed, with every other wire held
+# (flow/eco_keep_route.tcl). The last round's layout is eco_keep.
+ECO_KEEP_ROUNDS ?= 2
+$(STAGE_DIR)/eco_keep.gds: $(STAGE_DIR)/eco_keep.stamp $(STAGE_DIR)/final.gds $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+	@rm -f $@ $(STAGE_DIR)/eco_keep*.odb $(STAGE_DIR)/eco_keep*.def $(STAGE_DIR)/eco_keep*.v $(STAGE_DIR)/eco_keep*.spef
+	@for round in $$(seq 1 $(ECO_KEEP_ROUNDS)); do \
+	     for script in eco_keep eco_keep_route; do \
+	         echo "stage $$script, round $$round"; start=$$(date +%s); \
+	         if ! ECO_KEEP_ROUND=$$round SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) $(OPENROAD) -no_init -exit \
+	             -threads $(call stage_threads,eco_keep) flow/$$script.tcl > $(STAGE_DIR)/logs/$${script}_$$round.log 2>&1; then \
+	             tail -30 $(STAGE_DIR)/logs/$${script}_$$round.log; echo "stage $$script failed in round $$round"; exit 1; \
+	         fi; \
+	         echo "stage $$script, round $$round, done in $$(( $$(date +%s) - start )) s"; \
+	     done; \
+	 done
+	@for suffix in odb def v spef; do \
+	     cp $(STAGE_DIR)/eco_keep_$(ECO_KEEP_ROUNDS).$$suffix $(STAGE_DIR)/eco_keep.$$suffix; \
+	 done
+	$(call backend_stream,$(STAGE_DIR)/eco_keep.def,$@)
 
 # routing congestion picture of the global route, for the run records
 .PHONY: congestion-map

@@ -27,10 +27,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.25
+# The final revision takes more room from M2 and M3 (ROUTE_LAYER_ADJUSTMENT, pairs of layers and values). On its
+# placement, 0.50 on M2, 0.45 on M3 and 0.30 on M5 to M7 took the global route's demand on M2 down by 19% and on
+# M3 by 12% for 1% more wire and no overflow, and the detailed route's first pass leaves most of its violations on
+# those two layers.
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
+    foreach {layers value} $::env(ROUTE_LAYER_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layers $value
+    }
+}
 pin_access
 if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
     write_db $stage_dir/route_congested.odb
     error "global route left overflow, see $report_dir/route_congestion.rpt: $message"
+}
+
+# clock slew on the global route's wires (final revision)
+if {[info exists ::env(ROUTE_CLOCK_REPAIR)] && $::env(ROUTE_CLOCK_REPAIR) eq "1"} {
+    source flow/route_clock.tcl
 }
 
 # repair on global-route parasitics
@@ -44,9 +58,19 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 puts "hold misses at global route: [sta::endpoint_violation_count min]"
+# The base revision repairs to 5 ps when an endpoint misses. The final revision repairs every endpoint to 10 ps
+# (ROUTE_HOLD_MARGIN), which covers most of what its earlier detailed route took from hold (-16.8 ps at 50 endpoints
+# from +4.9 ps), so that the round after the route has little to add.
+if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
+    set hold_margin $::env(ROUTE_HOLD_MARGIN)
+    set hold_floor $hold_margin
+} else {
+    set hold_margin 5
+    set hold_floor 0
+}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-for {set pass 1} {$pass <= 3 && [sta::endpoint_violation_count min] > 0} {incr pass} {
-    repair_timing -hold -hold_margin 5 -setup_margin 10
+for {set pass 1} {$pass <= 3 && [worst_slack -min] < $hold_floor} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 10
 }
 set_dont_use {HB*xp67_ASAP7_75t_*}
 puts "hold misses after repair: [sta::endpoint_violation_count min]"

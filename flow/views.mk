@@ -12,11 +12,14 @@ THREADS ?= 8
 SIGNOFF_DIR ?= build/signoff/rqpg
 SIGNOFF_CONFIG ?= signoff/rqpg.toml
 
-# The views and sign-off take the layout through the four ECO rounds and read the last one's database. ECO = 0
-# stops at the routed layout.
+# The views and sign-off take the layout through the ECO rounds and read the last one's database: the base
+# revision's four rounds, the final revision's rounds with held wires (ECO_LAST and ECO_STEPS in eco/final.mk).
+# ECO = 0 stops at the routed layout.
 ECO ?= 1
-views_layout := $(if $(filter 1,$(ECO)),eco_fix,final)
-layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),eco eco-hold eco-vt eco-fix)
+ECO_LAST ?= eco_fix
+ECO_STEPS ?= eco eco-hold eco-vt eco-fix
+views_layout := $(if $(filter 1,$(ECO)),$(ECO_LAST),final)
+layout_steps := synth place cts route gds $(if $(filter 1,$(ECO)),$(ECO_STEPS))
 
 # The final revision's make runs below one that exports the base revision's view paths, so a path from the
 # environment is not taken. Set one on make's command line instead.

@@ -39,3 +39,5 @@ scripts/run_models.sh              six variants of the models with a rule remove
 The clock-pin slew check takes its limit from the SDC's set_max_transition -clock_path (64 ps, constraints/rqpg_common.sdc), and reports N/A rather than a pass when the SDC sets none.
 
 The reroute list's check in flow/eco_fix.tcl ran on the first ECO round's database and extraction of the final revision (build/final/rqpg/eco.odb and eco.spef in place of the flavor round's database and the second round's extraction, in a scratch stage folder, one thread): the round made its repairs (288 new, moved or resized cells) and stopped at the list after 3 minutes 39 seconds with exit 1.
+
+The checks of the held-wire routing (flow/eco_keep_route.tcl) ran on a small routed example block of the flow scripts (gcd in the kit's platform) in a scratch folder, with one buffer added on a net of four loads. A touched-net list with a name that the block does not hold stopped the stage with "touched net no_such_net is not in the block". In an earlier version of the script, whose global route ran outside the repair session, the new buffer's net got no guide and no wire, and the check for nets without a wire after the route stopped the stage on it. The check for a patch that follows no path has not been seen to fail, since no wire of that block or of this design has been found with one. flow/eco_keep.tcl stops on a missing extraction, a missing router report and a router report that names a net outside the block; it has not run on this design, and none of these three has been seen to fail.

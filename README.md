@@ -9,7 +9,9 @@ The specification is in doc/ (reStructuredText), starting at doc/index.rst, and 
 
 The picture shows the placed database of commit 837261d: the twelve macros in grey, the standard cells as shades of grey by density, and the registers coloured by unit (payload buffer orange, packet assembler yellow, ICRC red, packet output pink, header builder green, CSR blue, path selector purple, the east column's intake, segmenter, QP context, feedback and register bridge cyan), with the signal pins in white along the south and east edges. The layout after the fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3) is in runs/routed.png.
 
-The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, no slew or capacitance miss, IR drop 1.93%, and routing, DRC and LVS clean, and every project check passes, the clock-slew check included (worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, through the detailed route and four ECO rounds, and not by one `make signoff` from a clean checkout, which has never run and would take about 14 hours for the base revision alone. The block is not signed off, because that run has not been made and the final revision (path recycling) has not passed sign-off. The final revision's RTL changed after its earlier layouts. Feedback within the contract could overflow its feedback queue while paths were recycled, the lost acknowledgements could stop the port, flagged feedback every four cycles cut the packet rate to 392 Mpps, and a register access under sustained feedback never finished. The drain test is now made at the feedback write with its operands read ahead, a recycle takes no issue cycle and no bank write cycle of its own, and a register access holds the feedback head for at most four cycles (runs/final_feedback.rst; the specification, Final revision). On the mended RTL the final revision's bench passes with the new runs that failed before, and every protocol model run gives its expected result. It was built again from that RTL (commit cb8b23e) in the same outline, pins and macro places, through placement at 46.94% utilization, the clock tree and global routing with setup +0.2 ps, hold +4.9 ps and no overflow, and sign-off's frozen, placement and macros checks pass on that database. Its detailed route (runs/final_feedback.rst, Detailed route; 14 threads, 4 hours 28 minutes) left ten violations on M3, nine of them against the supply rails, with setup +12.7 ps and hold -16.8 ps on its own extraction. A full sign-off run on that routed layout, before any ECO round, fails: hold misses at 50 endpoints at FF (worst -16.8 ps), 51 slew misses at SS and one LVS short against VDD fail, while setup is met and equivalence, RTL and gate-level simulation, DRC, IR drop (2.79% VDD, 0.64% VSS), power, bench, coverage and mutants pass. Its clocks check passes, its routing check finds the router's shorts and nine spacing and end-of-line markers against the rails, and the run ends SIGNOFF FAIL with 25 checks passing (record fails too, since the run was made without --record). Among the project's checks, the clock-slew check found 74 pins over 64 ps at SS. The recycle unit's arrays are now packed, so the four-state check compiles and passes, and synthesis gives the laid-out netlist apart from its src attributes (commit 022b9f5). The first ECO round on that layout (build/final/rqpg/eco.odb, runs/final_feedback.rst, First ECO round) routed clean with no DRT-1231, with setup +5.9 ps, hold -19.6 ps and 14 clock pins over 64 ps on its own extraction, and its equivalence gate passes against the current RTL. Every project check passes on it except clock slew (worst 78.3 ps at SS at path bank 3's read gate). No sign-off run has read it. The second ECO round on it (build/final/rqpg/eco_hold.odb, runs/final_feedback.rst, Second and flavor ECO rounds) routed clean in six passes with no DRT-1231, and gives setup +6.5 ps, hold -21.1 ps and 3 clock pins over 64 ps on its own extraction, the worst 105.7 ps on the packet assembler's merge_clk root net, which one of the round's clock driver copies loads. The flavor round after it (eco_vt.odb) set 21 clock cells to SLVT and reads setup +6.5 ps, hold -19.3 ps and 4 clock nets over 64 ps (worst 102.8 ps). The fourth ECO round (build/final/rqpg/eco_fix.odb, scripts of 8e758f1, runs/final_feedback.rst, Fourth ECO round) moved that copy beside the buffer it copies, repaired hold against a placement estimate of the changed nets spliced into the extraction, and routed clean in five passes with no DRT-1231. A full sign-off run on it (`signoff run signoff/rqpg_final.toml -D layout=eco_fix -D base_layout=placed --record -j 8`, build/signoff/rqpg-final) fails on hold alone: one endpoint at FF in both modes, -8.5 ps at asm_data[332]/SI of the packet assembler, clocked late by the merge_clk root net, which the router again gave a long wire. Setup is +6.6 ps at SS, IR drop 2.57% on VDD and 0.64% on VSS, and equivalence, RTL and gate-level simulation, bench, coverage, mutants, frozen, placement, macros, grid, electrical, clocks, routing, DRC and LVS pass, 28 checks in all (SIGNOFF FAIL). Among the project's checks, four-state, SLVT (4.25%), utilization (46.94%) and scan shift pass, and clock slew fails at SS only, 2 readings, worst 65.5 ps at that root net (limit 64 ps). The equivalence gate passes on this layout, its hand-off views are written (make final-views), and runs/final_routed.png shows it. The layouts of the earlier RTL (the detailed route of 004c99e and the first ECO round of d9aa25b, runs/final_route.rst) no longer match the final revision and are kept as records only; the stage and ECO scripts that built them are the ones that build the new layout. Release 1.0 has not been cut.
+The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, IR drop 1.93%, routing, DRC and LVS clean, and every project check passing (clock slew worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, not by one `make signoff` from a clean checkout, which has never run.
+
+The final revision (path recycling) is not signed off. Its last finished layout is the fourth ECO round of the mended RTL (build/final/rqpg/eco_fix.odb, built by make at commit 5856083 with the scripts of 8e758f1, runs/final_feedback.rst, Fourth ECO round). `signoff run signoff/rqpg_final.toml -D layout=eco_fix -D base_layout=placed --record` gives SIGNOFF FAIL with 28 checks passing: hold misses by 8.5 ps at one endpoint at FF in both modes (asm_data[332]/SI of the packet assembler), while setup is +6.6 ps at SS and IR drop 2.57% on VDD. The project's clock-slew check fails on the same clock net, the merge_clk root net, at 65.5 ps against 64 ps at SS. Both misses stand in signoff/pending. Their cause is that every routed ECO round changed clock nets and the router gave them longer wires than the round's hold repair had counted on. The final revision's flow at this commit therefore repairs clock slew on the global route's wires, repairs hold there with a 10 ps margin, and routes its ECO rounds with every untouched wire held (runs/final_held_route.rst). That flow has been run through the clock tree only, and its global route, detailed route and ECO rounds have not finished on this design. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -40,9 +42,9 @@ The earlier layouts have their own records: the layout of 6ffb5f1 with its two E
 | scan shift simulation | every chain | 16 chains, 15,081 scan flops, 3,095 bits compared on the netlist of the fourth ECO round's layout, pass | runs/eco_fourth.rst | 4fb02b3 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor (mutant 100, register bridge) proved unobservable where the core fields are read (make formal-bridge) | make bench, make formal-bridge | 2124d42, 8adbfb5 |
 | final revision's bench | every run passes, 450 Mpps and 400 Gb/s | 12 of 12 runs pass on the mended RTL: 450.05 Mpps, 450.63 Gb/s, and 450.05 Mpps with 27 recycles and 53 drain tests over 1,000 back-to-back packets on one slot (444.05 Mpps on the earlier RTL); recycle_feedback_contract, recycle_drain_stop, recycle_packet_rate and recycle_table_access, which fail on the earlier RTL, pass; a random recycling run over 16 slots (116 flags, 96 recycles, 19 close pairs, all six paths of a slot marked in 8 slots, 14 drains while the block waited, 1,555 packets) against a reference model that keeps the specification's order of drain tests and recycles | sign-off's bench, coverage and mutants checks at 022b9f5, after the packed-array change of the recycle unit (`signoff run signoff/rqpg_final.toml --only lock,design,bench,coverage,mutants -j 2`, 53 min beside an ECO round; the same figures at ee31fcd): lines 100%, branches 98.96%, mutants 30 of 30 and 19 of 20 in control logic, the survivor being mutant 104 of the register bridge, which make formal-bridge proves unobservable. The run of d095f75 in CI's final job left mutant 18 (the clear of path 3 in the marks that cycle 0 reads when its issue decision meets a recycle) and two uncovered lines, which recycle_mark_cleared_at_issue and kept_sent_written now reach, and the run before it two survivors that high_slot_marks and kept_operands catch | 022b9f5, ee31fcd, d095f75 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision's fourth ECO round fails sign-off's slack check alone (hold -8.5 ps at one endpoint at FF, both modes; build/signoff/rqpg-final, commit 8e758f1, runs/final_feedback.rst, Fourth ECO round). Its routed layout of the mended RTL before any ECO round fails sign-off's slack (hold), electrical (slew) and lvs (one short) checks, and routing (11 markers against the rails), SIGNOFF FAIL with 25 checks passing (build/signoff/final-routed, commit 4c9a92c, runs/final_feedback.rst); on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_feedback.rst, runs/final_equivalence.rst | 4fb02b3, 4c9a92c, 7aa88ea |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the fourth ECO round's layout (`signoff run signoff/rqpg.toml -D layout=eco_fix`, 28 checks pass), for the base revision built stage by stage; not from one `make signoff` on a clean checkout. The final revision is not signed off. The final revision's fourth ECO round fails sign-off's slack check alone (hold -8.5 ps at one endpoint at FF, both modes; build/signoff/rqpg-final, commit 8e758f1, runs/final_feedback.rst, Fourth ECO round). Its routed layout of the mended RTL before any ECO round fails sign-off's slack (hold), electrical (slew) and lvs (one short) checks, and routing (11 markers against the rails), SIGNOFF FAIL with 25 checks passing (build/signoff/final-routed, commit 4c9a92c, runs/final_feedback.rst); on its earlier RTL the first ECO round gave SIGNOFF FAIL (22 checks pass; equiv, rtl and gate-level simulation fail on the tree stage's re-stitch fault) | runs/eco_fourth.rst, runs/signoff.csv, runs/final_feedback.rst, runs/final_equivalence.rst | 4fb02b3, 4c9a92c, 7aa88ea |
 
-signoff/pending holds one row, the router fault that the ECO rounds work around (eco_route, 'tool:'). Its key is the project's own, so it does not enter sign-off's verdict.
+signoff/pending holds three rows: the final revision's hold miss (slack, keyed to rqpg-final) and clock-slew miss (final_clock_slew, the project's own check), both of its fourth ECO round's layout, and the router fault that the base revision's ECO rounds work around (eco_route, 'tool:'). Rows under keys of the project's own do not enter sign-off's verdict.
 
 ## What is closed and what is open
 
@@ -54,8 +56,8 @@ Open:
 * The base revision's port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at (the final revision's first ECO round of its rebuilt tree reads 27.0 ps). The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * The base revision's stages from the clock tree on time the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. Its ECO rounds give it back, and sign-off is not affected. The final revision's tree and global-route stages give it back too (flow/macro_setup.tcl, MACRO_SETUP_UNCERTAINTY=1 in eco/final.mk), after a trial on its placement moved the worst setup slack at global route from -18.0 ps to +23.7 ps on the same timing script (runs/macro_uncertainty_trial.rst). The base revision's signed-off layout was built without it, and turning it on there rebuilds that layout from the tree.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision's layout of the mended RTL is not signed off, and release 1.0 is not cut. Its routed layout before any ECO round fails sign-off on hold (50 endpoints at FF, worst -16.8 ps), slew (51 pins at SS) and one short, which the first ECO round took on (runs/final_feedback.rst). Its IR drop of 2.79% on VDD leaves the package and the bumps 0.21%, against 1.07% for the base revision.
-* The final revision's fourth ECO round misses hold by 8.5 ps at one endpoint (asm_data[332]/SI at FF) and the project's clock-slew limit by 1.5 ps on the merge_clk root net at SS, on sign-off's and its own extraction alike. Each routed round that rerouted that NDR root net gave it more wire (18.5 fF, against 13.6 fF in the tree's route), and a next round that leaves its wires alone (a delay cell on that SI input) has not been tried. A routed round takes about 3 hours at 14 threads, and the fourth peaked at 47.6 GB, at the edge of the machine's 47 GB. The reroute list (eco/final_reroute.txt) kept DRT-1231 away in all three routed rounds, and the check in flow/eco_fix.tcl that a listed cell exists stops on a bad name (runs/own_checks.rst).
+* The final revision is not signed off, and release 1.0 is not cut. Its last finished layout (fourth ECO round, commit 5856083) misses hold by 8.5 ps at one endpoint and the clock-path slew limit by 1.5 ps, both on the merge_clk root net (signoff/pending). The flow that is meant to close it (runs/final_held_route.rst) has not yet produced a routed layout. Its detailed route took 4 to 5 hours at 14 threads with a peak of 41.7 to 47.6 GB in earlier builds, so one route runs at a time on this machine.
+* The final revision's ECO rounds with held wires (stage eco-keep) were tried only on a small example block in a scratch folder, not on this design. They leave clock nets as routed, so a clock pin over the limit after the detailed route is reported and not repaired there.
 * The final revision's feedback runs recycle_feedback_contract, recycle_drain_stop and recycle_packet_rate keep their words out of the reference model, whose admissible orders grow with every open flagged word, and check their outcome against the specification's values themselves. The bench cannot see when a word is written, so the 24-cycle bound is checked only through the values written, and the queue bound of the final revision rests on the specification's derivation and these runs, since the pipeline model leaves out the operand read.
 * The specification's new offset is the lowest value that the slot's paths do not hold. It meets the requirement of an offset unlike the slot's other paths, but a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A rule that rotates through the free values would need a 4-bit pointer for each slot and has not been built. A read-modify-write of the offsets in QP context B around a recycle undoes it, which the interface specification forbids.
 * The final revision's random recycling run sends a word for a marked path only while at most one word of the recycling order is open in the reference model, and a pair of words within three cycles only while none is, because the model's admissible states multiply with every open word and the twelve runs must stay under 40 seconds together. A drain goes out whatever is open once the block has sent nothing for 64 cycles, so that a slot with every path marked is drained. The first slot of each hot pair is held. Its flags leave packets outstanding, and its drains wait until every enabled path of it is marked in every admissible state of the model and the block has stopped. In the bench's draw (seed 21) each of the eight held slots had all six paths marked at once and was drained while the block waited, and the run fails if no slot gets there.
@@ -93,6 +95,7 @@ Other targets:
 | make eco, make eco-hold | the first ECO round on the routed database against sign-off's extraction of it (a partial `signoff run --only parasitics` into build/rqpg/signoff_final): repeaters and driver copies on slow clock nets, data-net slew and capacitance, hold, and the nets of the router's last violations, with eco.odb and eco.gds as its results; the second round on that database against its own extraction, for clock and data slew, setup and hold, with eco_hold.odb and eco_hold.gds. Both take the wires off the nets of pins that a gcell line grazes before routing, and, like the fourth round, write the nets they route again (reports/NAME_touched_nets.txt) and the router's violations after each pass (reports/NAME_drc.rpt-N.rpt) |
 | make eco-vt | the third ECO round on the second one's database and extraction: the driver of every clock net with a pin over 62 ps at SS is set to its SLVT twin, which has the same footprint and pins, so no wire changes; eco_vt.odb and eco_vt.gds |
 | make eco-fix | the fourth ECO round, routed, on the third one's database and the second one's extraction: driver copies that feed from far stand beside the cell they copy, macro clock gates still over the clock-path limit take ICGx8DC in SLVT, nets with a load within 10% of its slew limit are split into groups of at most 16 loads within 25 um, each behind a buffer, and the nets that these edits change or make take a placement estimate spliced into the extraction (scripts/spef_splice.py) before setup and hold repair; eco_fix.odb and eco_fix.gds |
+| make eco-keep, make final-eco-keep | the final revision's ECO rounds on its routed layout (ECO_KEEP_ROUNDS, 2 by default): each repairs data slew, setup and hold on the extraction before it (sign-off's for the first), legalizes only new and resized cells, and routes only the nets that it changed and those of the router's last violations, with every other wire held as fixed shapes of one special net while the router runs (flow/eco_keep.tcl, flow/eco_keep_route.tcl); eco_keep.odb and eco_keep.gds. The final revision's global-route stage also repairs clock slew on its own wires (flow/route_clock.tcl) and repairs hold to 10 ps |
 | make layout-picture | a PNG of the routed database in build/rqpg/reports |
 | make congestion-map | the global route's congestion as a PNG in build/rqpg/reports |
 | make views | the base revision's hand-off views in build/rqpg/views, from eco_fix.odb after the four ECO rounds (ECO=0 writes them from the routed layout, final.odb, as for the views of 837261d's layout): GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own, from constraints without driving cells), netlists with and without power pins, SPEF, the SDC of each mode and the pin file |
@@ -102,7 +105,7 @@ Other targets:
 | make bench | sign-off's bench, coverage and mutants checks |
 | make model | the Murphi models of the messages and the selection pipeline, base and final revision |
 | make final-src, make final-synth, make final-place, make final-route-global, make final-route | the final revision: the base RTL, bench and reference model copied to build/final/src with the patches of eco/ applied, then synthesis and the base revision's stages into build/final/rqpg, with the macro clock pins' setup uncertainty from the tree on (MACRO_SETUP_UNCERTAINTY=1), the routed ECO rounds at 14 threads, a first ECO round that routes the scan enable nets again, as the base revision's does (ECO_SCAN_ENABLE_REROUTE=1), and the cells of eco/final_reroute.txt, whose nets every ECO round routes again |
-| make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
+| make final-views, make final-signoff | the final revision's hand-off views in build/final/rqpg/views from the layout of its eco-keep rounds, and its sign-off run (signoff/rqpg_final.toml) with the project's checks |
 | make bench-final | sign-off's bench, coverage and mutants checks of the final revision (signoff/rqpg_final.toml) |
 | make final-check-constraints | the constraint check in both modes on the final revision's netlist |
 | make ci, make ci-final | the two CI jobs, for the base and the final revision (SIGNOFF_JOBS sets the cores of each sign-off run, 4 by default) |
