@@ -43,7 +43,22 @@ The tree of this build is the one of :doc:`final_feedback` (setup -6.3 ps, hold 
 
 The 20 stronger gates are the macro clock gates (path banks, QP context and staging macros, 52.6 to 60.3 ps), which drive one macro pin each and which the fourth ECO round had set to ICGx8DC in SLVT after routing. The first run of the stage placed the new cells outside the global router's incremental session and stopped in the legalizer inside grt::GlobalRouter::addDirtyNet (signal 11); the edits are now made inside the session. The second stopped at repair_design with EST-0104 after the last global-route estimate, and the stage now makes a placement estimate before the global-route one at the end of the clock repair.
 
-The stage, with both changes, was still running when this record was written.
+With both changes, ``make final-route-global`` (8 threads, 2,524 s) completed the stage. The data repair and hold repair that follow on the global route's wires compare as follows with the same stage of :doc:`final_feedback`:
+
+==========================================  ====================  ====================
+figure                                      cb8b23e               this commit
+==========================================  ====================  ====================
+clock nets over 51.2 ps before repair       not read              67 (worst 81.5 ps)
+clock cells added or resized                none                  64, 14 and 20
+setup at the start of setup repair          \-                    -23.7 ps
+hold misses before hold repair              not read              183 (1,120 under 10 ps)
+hold buffers                                279                   846
+setup / hold after the stage (ps)           +0.2 / +4.9           -6.2 / +5.3
+setup TNS after the stage (ps)              0                     -67.2
+overflow                                    0                     0
+==========================================  ====================  ====================
+
+Setup repair reached +0.8 ps on the estimate, and the 846 hold buffers to the 10 ps margin took it to -6.2 ps once routed globally, within the 5% of the period at which the routing stage starts the detailed route. Hold came out at +5.3 ps, under the 10 ps asked, because repair keeps 10 ps of setup slack and stops where it would take more. The setup paths were not read. The stage's equivalence gate passed on the database (6 of 6 items, with scan_en at 0), and sign-off's frozen, placement, macros and size checks pass on it against the base revision's placed database (``signoff run signoff/rqpg_final.toml --only frozen,placement,macros,size -D layout=route_global -D base_layout=placed``, build/signoff/final-grt): 76,433 cells after synthesis and 13,645 um2 of cells, tree and hold buffers included.
 
 ECO rounds with held wires
 --------------------------
@@ -64,4 +79,4 @@ Stage eco-keep runs two rounds by default (ECO_KEEP_ROUNDS). Each round repairs 
 What was not run
 ----------------
 
-The detailed route, the eco-keep rounds, sign-off and the project's checks have not run on this build, so the final revision is still not signed off. Its last finished layout is that of the fourth ECO round (scripts of 8e758f1), with SIGNOFF FAIL on hold at one endpoint (:doc:`final_feedback`). The scripts of the four rounds (flow/eco.tcl, flow/eco_vt.tcl, flow/eco_fix.tcl) stay in the tree and build the base revision's layout, and the final revision's fourth-round layout is built by ``make`` at commit 5856083.
+The detailed route, the eco-keep rounds, sign-off and the project's checks have not run on this build. The detailed route of the earlier builds took 4 to 5 hours at 14 threads. The final revision is still not signed off. Its last finished layout is that of the fourth ECO round (scripts of 8e758f1), with SIGNOFF FAIL on hold at one endpoint (:doc:`final_feedback`). The scripts of the four rounds (flow/eco.tcl, flow/eco_vt.tcl, flow/eco_fix.tcl) stay in the tree and build the base revision's layout, and the final revision's fourth-round layout is built by ``make`` at commit 5856083.

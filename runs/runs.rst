@@ -58,8 +58,10 @@ final, feedback mended     56c6563   ECO 2           +6.5    0       -21.1  \-  
 final, feedback mended     56c6563   ECO 3 (flavor)  +6.5    0       -19.3  \-        0      \-         \-                 :doc:`final_feedback`
 final, feedback mended     8e758f1   ECO 4           +6.6    0       -8.5   \-        0      \-         \-                 :doc:`final_feedback`
 final, feedback mended     8e758f1   sign-off        +6.6    0       -8.5   \-        0      \-         \-                 :doc:`final_feedback`
+final, clock at route      df57958   clock tree      -6.3    -13.0   +4.3   \-        \-     \-         \-                 :doc:`final_held_route`
+final, clock at route      df57958   global route    -6.2    -67.2   +5.3   0         \-     \-         \-                 :doc:`final_held_route`
 =========================  ========  ==============  ======  ======  =====  ========  =====  =========  =================  =====================
 
 Placed slack uses ideal clocks with placement parasitics, 5% derates and 33 ps setup uncertainty. The clock-tree row uses placement parasitics and the route row global-route parasitics. The DRC figures of the detailed-route rows are the router's own counts: after the first pass in the first run, after the fifth pass in the second, and at the end of the seventh and last pass in the third. The third run's row gives the routed slack of sign-off (SS setup, FF hold, extracted parasitics), and its area and utilization are sign-off's figures for the routed layout, clock tree and hold buffers included, so they are not on the basis of design review R11. The first three ECO rows give the router's count after its second pass, the last before each round stopped on DRT-1231. The fifth round and the second ECO stage give sign-off's figures for the layouts of the two ECO stages, and their DRC count is that of sign-off's routing, drc and lvs checks, all clean. The detailed-route row of 837261d gives the routing stage's own extraction and the router's count after its seventh pass, and sign-off has not judged that layout.
 
-The final revision's detailed-route row of 452fd99 gives the router's count after its first pass; the route was stopped in its second pass. The first ECO row of the new tree stopped with DRT-1231 in the router's first pass, and the second gives the count after the second pass, before DRT-1231 stopped the third and the stage restarted the router. The third ECO row of the new tree gives sign-off's figures for the first round's layout (build/rqpg/eco.odb), whose route ended clean after six passes and whose routing, drc and lvs checks pass. The fourth round's row gives the full sign-off run on eco_fix.odb, the first layout on which every check passes. The CI run of 452fd99 in a clean clone synthesized a netlist and placed a database that equal those of build/rqpg byte for byte. The final revision's detailed-route row of 2ea2070 gives the router's count at the end of its seventh and last pass, and the slack of sign-off's extraction as the first ECO round read it (SS setup in func mode, FF hold), before any ECO; sign-off has not judged that layout. The final revision's first ECO row gives the round's own extraction of its layout (SS setup in func mode, FF hold) and the router's count after its stubborn-tiles pass; sign-off has not judged that layout either. The final revision's first ECO sign-off row gives the full sign-off run on that layout, SIGNOFF FAIL with equiv, rtl and gate-level simulation failing on a fault of the tree stage's scan re-stitch; routing, DRC and LVS pass. The final revision's rebuilt detailed-route row (tree and global route of c1d7d79, routing stage run by ``make final-route`` at 004c99e) gives the router's count at the end of its seventh and last pass, and the slack of sign-off's extraction as the first ECO round read it (SS setup in func mode, FF hold); sign-off has not judged that layout, and its cell area was not read. The final revision's rebuilt ECO 1 row (``make final-eco`` at d9aa25b, scan enable nets routed again) gives the round's own extraction (SS setup in func mode, FF hold) and the router's count after its stubborn-tiles pass; no full sign-off run has judged that layout, and its cell area was not read. Its sign-off row gives sign-off's parasitics, slack, clocks and electrical checks on that layout alone (hold fails at 3 endpoints; the other checks were not run). The final revision's rows of cb8b23e are of its mended RTL (:doc:`final_feedback`), and every final-revision row before them is of its earlier RTL. The detailed-route row of 4c9a92c routes the global route of cb8b23e and gives the routing stage's own extraction (SS setup in func mode, FF hold) and the router's count at the end of its seventh and last pass; sign-off's run on that layout is in the same record. Their global-route cell area is sign-off's figure on that database, tree and hold buffers included. The final revision's ECO rows of 4c9a92c and 56c6563 give each round's own extraction (SS setup in func mode, FF hold; the flavor round on the second round's extraction, since it changes no wire) and the router's count at the end of its last pass; sign-off has not judged those layouts, and their cell area was not read. The fourth round's sign-off row gives the full sign-off run on eco_fix.odb (SS setup in func mode, FF hold, both modes), SIGNOFF FAIL on hold at one endpoint; its DRC count is that of sign-off's drc and lvs checks.
+The final revision's detailed-route row of 452fd99 gives the router's count after its first pass; the route was stopped in its second pass. The first ECO row of the new tree stopped with DRT-1231 in the router's first pass, and the second gives the count after the second pass, before DRT-1231 stopped the third and the stage restarted the router. The third ECO row of the new tree gives sign-off's figures for the first round's layout (build/rqpg/eco.odb), whose route ended clean after six passes and whose routing, drc and lvs checks pass. The fourth round's row gives the full sign-off run on eco_fix.odb, the first layout on which every check passes. The CI run of 452fd99 in a clean clone synthesized a netlist and placed a database that equal those of build/rqpg byte for byte. The final revision's detailed-route row of 2ea2070 gives the router's count at the end of its seventh and last pass, and the slack of sign-off's extraction as the first ECO round read it (SS setup in func mode, FF hold), before any ECO; sign-off has not judged that layout. The final revision's first ECO row gives the round's own extraction of its layout (SS setup in func mode, FF hold) and the router's count after its stubborn-tiles pass; sign-off has not judged that layout either. The final revision's first ECO sign-off row gives the full sign-off run on that layout, SIGNOFF FAIL with equiv, rtl and gate-level simulation failing on a fault of the tree stage's scan re-stitch; routing, DRC and LVS pass. The final revision's rebuilt detailed-route row (tree and global route of c1d7d79, routing stage run by ``make final-route`` at 004c99e) gives the router's count at the end of its seventh and last pass, and the slack of sign-off's extraction as the first ECO round read it (SS setup in func mode, FF hold); sign-off has not judged that layout, and its cell area was not read. The final revision's rebuilt ECO 1 row (``make final-eco`` at d9aa25b, scan enable nets routed again) gives the round's own extraction (SS setup in func mode, FF hold) and the router's count after its stubborn-tiles pass; no full sign-off run has judged that layout, and its cell area was not read. Its sign-off row gives sign-off's parasitics, slack, clocks and electrical checks on that layout alone (hold fails at 3 endpoints; the other checks were not run). The final revision's rows of cb8b23e are of its mended RTL (:doc:`final_feedback`), and every final-revision row before them is of its earlier RTL. The detailed-route row of 4c9a92c routes the global route of cb8b23e and gives the routing stage's own extraction (SS setup in func mode, FF hold) and the router's count at the end of its seventh and last pass; sign-off's run on that layout is in the same record. Their global-route cell area is sign-off's figure on that database, tree and hold buffers included. The final revision's ECO rows of 4c9a92c and 56c6563 give each round's own extraction (SS setup in func mode, FF hold; the flavor round on the second round's extraction, since it changes no wire) and the router's count at the end of its last pass; sign-off has not judged those layouts, and their cell area was not read. The fourth round's sign-off row gives the full sign-off run on eco_fix.odb (SS setup in func mode, FF hold, both modes), SIGNOFF FAIL on hold at one endpoint; its DRC count is that of sign-off's drc and lvs checks. The rows of df57958 are the final revision built from an empty build folder with the clock repair, hold margin and layer settings of the global-route stage (:doc:`final_held_route`); the tree is that of cb8b23e, reproduced, and no detailed route has been run on that global route.

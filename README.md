@@ -11,7 +11,7 @@ The picture shows the placed database of commit 837261d: the twelve macros in gr
 
 The base revision passes sign-off on the layout of its fourth ECO round (build/rqpg/eco_fix.odb, scripts of commit 4fb02b3, runs/eco_fourth.rst): `signoff run signoff/rqpg.toml -D layout=eco_fix` gives SIGNOFF PASS (28 checks pass), with setup +17.8 ps at SS, hold +6.1 ps at FF, IR drop 1.93%, routing, DRC and LVS clean, and every project check passing (clock slew worst 63.2 ps at SS against 64 ps). That layout was built stage by stage from saved databases, not by one `make signoff` from a clean checkout, which has never run.
 
-The final revision (path recycling) is not signed off. Its last finished layout is the fourth ECO round of the mended RTL (build/final/rqpg/eco_fix.odb, built by make at commit 5856083 with the scripts of 8e758f1, runs/final_feedback.rst, Fourth ECO round). `signoff run signoff/rqpg_final.toml -D layout=eco_fix -D base_layout=placed --record` gives SIGNOFF FAIL with 28 checks passing: hold misses by 8.5 ps at one endpoint at FF in both modes (asm_data[332]/SI of the packet assembler), while setup is +6.6 ps at SS and IR drop 2.57% on VDD. The project's clock-slew check fails on the same clock net, the merge_clk root net, at 65.5 ps against 64 ps at SS. Both misses stand in signoff/pending. Their cause is that every routed ECO round changed clock nets and the router gave them longer wires than the round's hold repair had counted on. The final revision's flow at this commit therefore repairs clock slew on the global route's wires, repairs hold there with a 10 ps margin, and routes its ECO rounds with every untouched wire held (runs/final_held_route.rst). That flow has been run through the clock tree only, and its global route, detailed route and ECO rounds have not finished on this design. Release 1.0 has not been cut.
+The final revision (path recycling) is not signed off. Its last finished layout is the fourth ECO round of the mended RTL (build/final/rqpg/eco_fix.odb, built by make at commit 5856083 with the scripts of 8e758f1, runs/final_feedback.rst, Fourth ECO round). `signoff run signoff/rqpg_final.toml -D layout=eco_fix -D base_layout=placed --record` gives SIGNOFF FAIL with 28 checks passing: hold misses by 8.5 ps at one endpoint at FF in both modes (asm_data[332]/SI of the packet assembler), while setup is +6.6 ps at SS and IR drop 2.57% on VDD. The project's clock-slew check fails on the same clock net, the merge_clk root net, at 65.5 ps against 64 ps at SS. Both misses stand in signoff/pending. Their cause is that every routed ECO round changed clock nets and the router gave them longer wires than the round's hold repair had counted on. The final revision's flow at this commit therefore repairs clock slew on the global route's wires, repairs hold there with a 10 ps margin, and routes its ECO rounds with every untouched wire held (runs/final_held_route.rst). That flow has been run from an empty build folder through the global route (commit df57958): no clock net over 51.2 ps on the global route's wires, setup -6.2 ps and hold +5.3 ps with no overflow, the equivalence gate and sign-off's frozen, placement, macros and size checks passing. Its detailed route and ECO rounds have not been run. Release 1.0 has not been cut.
 
 The earlier layouts have their own records: the layout of 6ffb5f1 with its two ECO stages (runs/eco_rounds.rst), and the route of the current clock tree before any ECO round (runs/route_fourth.rst).
 
@@ -56,7 +56,7 @@ Open:
 * The base revision's port registers lie within 50.4 ps of their mean at SS, inside 55.6 ps but past the 40 ps aimed at (the final revision's first ECO round of its rebuilt tree reads 27.0 ps). The earliest are the segmenter's copies of the MTU code and path enables, beside the clock root in the east column, about 42 ps ahead of the block's mean arrival. A delay at their common branch needs another routed round.
 * The base revision's stages from the clock tree on time the macro inputs without the 33 ps of setup uncertainty, because flow/load.tcl gives the macro clock pins a hold uncertainty of their own, which OpenSTA also uses for setup. Its ECO rounds give it back, and sign-off is not affected. The final revision's tree and global-route stages give it back too (flow/macro_setup.tcl, MACRO_SETUP_UNCERTAINTY=1 in eco/final.mk), after a trial on its placement moved the worst setup slack at global route from -18.0 ps to +23.7 ps on the same timing script (runs/macro_uncertainty_trial.rst). The base revision's signed-off layout was built without it, and turning it on there rebuilds that layout from the tree.
 * The clock-tree stage's slew repair works on placement estimates and leaves some long upper nets slow once routed; the ECO rounds' repeaters stand in for a fix in the tree, which would change every layout.
-* The final revision is not signed off, and release 1.0 is not cut. Its last finished layout (fourth ECO round, commit 5856083) misses hold by 8.5 ps at one endpoint and the clock-path slew limit by 1.5 ps, both on the merge_clk root net (signoff/pending). The flow that is meant to close it (runs/final_held_route.rst) has not yet produced a routed layout. Its detailed route took 4 to 5 hours at 14 threads with a peak of 41.7 to 47.6 GB in earlier builds, so one route runs at a time on this machine.
+* The final revision is not signed off, and release 1.0 is not cut. Its last finished layout (fourth ECO round, commit 5856083) misses hold by 8.5 ps at one endpoint and the clock-path slew limit by 1.5 ps, both on the merge_clk root net (signoff/pending). The flow that is meant to close it (runs/final_held_route.rst) has reached the global route with setup at -6.2 ps (TNS -67.2 ps, after 846 hold buffers to a 10 ps margin) and has not yet produced a routed layout. Its detailed route took 4 to 5 hours at 14 threads with a peak of 41.7 to 47.6 GB in earlier builds, so one route runs at a time on this machine.
 * The final revision's ECO rounds with held wires (stage eco-keep) were tried only on a small example block in a scratch folder, not on this design. They leave clock nets as routed, so a clock pin over the limit after the detailed route is reported and not repaired there.
 * The final revision's feedback runs recycle_feedback_contract, recycle_drain_stop and recycle_packet_rate keep their words out of the reference model, whose admissible orders grow with every open flagged word, and check their outcome against the specification's values themselves. The bench cannot see when a word is written, so the 24-cycle bound is checked only through the values written, and the queue bound of the final revision rests on the specification's derivation and these runs, since the pipeline model leaves out the operand read.
 * The specification's new offset is the lowest value that the slot's paths do not hold. It meets the requirement of an offset unlike the slot's other paths, but a path recycled twice in a row can return to the offset it had before the first recycle, and a path can take the offset that another path of the slot has just left. A rule that rotates through the free values would need a 4-bit pointer for each slot and has not been built. A read-modify-write of the offsets in QP context B around a recycle undoes it, which the interface specification forbids.
